@@ -1,0 +1,357 @@
+Kava-TDF specification
+======================
+
+Kava-TDF is the tunnel-decapsulating inner-header filter of one 400GbE port of
+a packet broker. It is one flat hard block, ``tdf``, in ASAP7, with its core
+clock at 833 ps at the slow corner (SS, 0.63 V, 100 C). What the block does at
+its ports is stated in the interface document. This document is the plan that
+implements it: the pipeline, the memories, the clocks and resets, and the
+floorplan, with the sizes and margins that follow from them.
+
+Pipeline
+--------
+
+A slice is 1,088 bits: 1,024 header bits and the 64-bit descriptor. It travels
+with a pass state of 61 bits. Every pass takes the same five-stage loop, S1 to
+S5, and the last pass continues through S6 to S9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Work in the cycle that ends at this register
+   * - IN
+     - input register
+     - port sampling; bytes beyond the valid length cleared
+   * - HD
+     - head queue
+     - SRAM read data, or bypass from IN
+   * - S1
+     - merge
+     - grant and 2:1 select between the returning S5 slice and the head
+   * - S2
+     - outer L2
+     - Ethernet, VLAN tags, type, MPLS stack start
+   * - S3
+     - outer L3/L4
+     - IPv4 or IPv6, L4, tunnel header; strip amount in 16 copies, next pass
+       state
+   * - S4
+     - shift
+     - strip 0 to 126 bytes in 2-byte steps
+   * - S5
+     - front
+     - parse of the new front; recirculate or last pass; inner offsets
+   * - S6
+     - key
+     - 24 key words; lane memories addressed
+   * - S7
+     - lanes
+     - per lane a 24:1 word select and the compare; term memories addressed
+   * - S8
+     - terms
+     - eight terms, priority, action
+   * - S9
+     - verdict
+     - the port register
+
+A slice taken at edge 0 reaches HD at edge 1, S1 at edge 2, S5 at edge 6 and the
+verdict register at edge 10. A returning pass re-enters S1 five cycles after its
+previous pass, so each further pass adds 5 cycles. Three passes end at edge 20.
+
+The S1 grant uses only registered flags: the recirculate bit of S5, the valid bit
+of the head queue's first entry and the hold request of the configuration
+engine. Each flag is copied so that no copy drives more than about 70 select
+loads. The strip amount is registered in S3 once for each 64-bit column group.
+
+The parse of a front is one function, used twice: split over S2 and S3 for the
+pass's own front, and whole in S5 for the front that the strip has uncovered.
+Both parse the same bytes with the same rules, so S3 always finds the tunnel
+that S5 announced, and an untunneled first pass is classified by S3 and S5
+alike.
+
+Pass state
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - At entry from the head
+   * - passes done before this one
+     - 2
+     - 0
+   * - front kind (0 Ethernet, 1 IPv4, 2 IPv6)
+     - 2
+     - 0
+   * - remaining valid length
+     - 8
+     - min(descriptor length, 128)
+   * - bytes stripped
+     - 8
+     - 0
+   * - layer types, 3 bits per layer
+     - 9
+     - 0
+   * - tunnel ID of the last layer
+     - 32
+     - 0
+
+S3 computes the pass state that follows the strip. S5 increments the pass count
+of a slice that recirculates.
+
+Input, FIFO and head queue
+--------------------------
+
+The FIFO holds 64 slices in five fakeram7_64x256 macros, written on even cycles
+and read on odd cycles of a free-running phase bit. A slice in the input
+register is written on an even cycle, or moved straight into the head queue
+when the FIFO is empty and no read is in flight. A read is issued on an odd
+cycle when the head queue, counting reads in flight and the entry that S1 takes
+in that cycle, has a free entry. Its data enters the head queue two edges later.
+
+The head queue holds three slices. Its first entry feeds S1 directly, and
+entries move forward as the first is taken. A single head register would offer
+a slice on one parity of cycle only, and a mixed burst (three, two, two and one
+passes, then all two) locks it at one slice in three cycles, 400 Mpps. The
+slot model in the model folder gives these rates in Mpps for saturating
+traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - 1 entry
+     - 2 entries
+     - 3 entries
+   * - two passes each
+     - 600
+     - 600
+     - 600
+   * - burst 3, 2, 2, 1, then two passes
+     - 400
+     - 600
+     - 600
+   * - repeating 1, 2, 3
+     - 450
+     - 514
+     - 600
+   * - repeating 2, 2, 3, 1
+     - 480
+     - 533
+     - 600
+   * - random 1, 2 or 3
+     - 452
+     - 543
+     - 570
+
+Random mixes stay below line rate at any practical depth, because both the S1
+slot and the FIFO read slot are 99% loaded at 595 Mpps, and a read slot lost
+while the queue is full is not regained. Six entries would give 590 Mpps. The
+block therefore meets line rate for two passes a packet and for repeating
+mixes that average two, and the FIFO absorbs random bursts.
+
+``hdr_ready`` is registered. It is high in a cycle when the input register is
+empty or will move its slice at the end of that cycle, and low from the cycle
+before a core reset takes effect.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Address map index
+     - Row *p*
+   * - FIFO
+     - 5 x fakeram7_64x256
+     - none
+     - one slice, bits 0 to 1,087; bits 1,088 to 1,279 unused
+   * - lane value and mask
+     - 8 x fakeram_256x128
+     - 0 to 7
+     - lanes 2m and 2m+1 of profile *p*
+   * - lane control
+     - 1 x fakeram_256x128
+     - 10
+     - select and operator of 16 lanes
+   * - filter terms
+     - 2 x fakeram_256x128
+     - 12, 13
+     - terms 0 to 3 and 4 to 7
+
+.. list-table:: Macros by lane count
+   :header-rows: 1
+
+   * - Lanes
+     - Value and mask
+     - Lane control
+     - Terms
+     - All macros
+   * - 14
+     - 7
+     - 1
+     - 2
+     - 15
+   * - 16
+     - 8
+     - 1
+     - 2
+     - 16
+   * - 18
+     - 9
+     - 2
+     - 2
+     - 17
+   * - 20
+     - 10
+     - 2
+     - 2
+     - 19
+
+Every macro sits behind a wrapper with the kit's pin names. The project writes
+simulation models of both macro types: the kit ships only a stub for
+fakeram7_64x256, and its fakeram_256x128 model ORs each write into the old row
+and drives X while the macro is idle. The design captures read data at the edge
+after the read and never relies on the outputs holding.
+
+The lane memories (value, mask and control) are read together, addressed by the
+profile in the cycle that ends at S6, and only for a last pass. Their data is
+used in the cycle that ends at S7. The term memories are addressed in the cycle
+that ends at S7 and used in the cycle that ends at S8.
+
+Configuration path
+------------------
+
+The AHB-Lite slave runs on ``fabric_clk`` and holds the staging register. An
+access that needs the core (a read, or a commit) is passed as a request bundle
+with a four-phase handshake: the slave raises ``req`` with the bundle held
+still, the core sees ``req`` through a two-stage synchronizer and copies the
+bundle into its own register, performs the access, and raises ``ack`` with the
+read data held still. The slave sees ``ack``, completes the transfer and drops
+``req``, and the core drops ``ack`` when it sees ``req`` low.
+
+A fabric reset clears the slave during an access. The slave then raises a flush
+request, synchronized like ``req``. The core answers it only when it is idle
+with ``req`` seen low, that is after it has finished or never taken the
+abandoned access, and the slave holds new core accesses until the flush answer
+has been seen high and then low. So no acknowledge of an abandoned access can be
+taken for a new one, and the handshake can never wait on both sides.
+
+The core's configuration engine waits for a cycle in which the pipeline does
+not read the addressed memory group. After 16 cycles it raises a hold that stops
+the head queue from entering S1. Returning passes still enter, and the loop is
+empty within 10 cycles, so the access completes within about 30 cycles of the
+hold.
+
+The core reports that it is running with a flag that rises 8 cycles after the
+synchronized core reset ends, and falls with it. The slave synchronizes it, and
+answers ERROR and clears staging while it is low. A core reset shorter than two
+``fabric_clk`` cycles is still seen, because the flag stays low for at least 8
+core cycles. After a core reset the engine ignores a request that is already
+high until it has seen ``req`` low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function period
+     - Shift period
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - 0.833 ns
+     - 10 ns
+     - 25 ps and 8 ps
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps and 8 ps
+
+The two clocks are asynchronous. ``core_rst_n`` passes through a three-stage
+synchronizer: the second stage clears ``hdr_ready`` and the third resets the
+logic, both synchronously, so both edges of the reset are timed. In scan mode
+the synchronizer is bypassed and the pin drives the reset directly.
+``fabric_rst_n`` is used directly as a synchronous reset, because the AHB-Lite
+bus reset is released on a ``fabric_clk`` edge. No register has an asynchronous
+reset, since ASAP7's scan flip-flops have none.
+
+The sign-off modes are ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift``
+(both high, both clocks at 10 ns). Clock gates are ICG cells behind a wrapper,
+one for each pipeline stage group and each configuration register group, with
+the test enable on ``scan_en``. Full scan uses 16 chains: 15 on ``core_clk`` and
+one on ``fabric_clk``. No chain ends on the first stage of a synchronizer.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Unit
+   * - ``tdf``
+     - top, stage wiring
+   * - ``tdf_input``
+     - input register, ``hdr_ready``, FIFO control and macros, head queue,
+       bypass
+   * - ``tdf_merge``
+     - S1 grant and select
+   * - ``tdf_outer_parser``
+     - S2 and S3
+   * - ``tdf_shifter``
+     - S4
+   * - ``tdf_front_parser``
+     - S5
+   * - ``tdf_key_extractor``
+     - S6
+   * - ``tdf_lanes``
+     - lane memories and S7
+   * - ``tdf_terms``
+     - term memories, S8 and the verdict register S9
+   * - ``tdf_config_engine``
+     - core side of the configuration path, memory arbitration, hold
+   * - ``tdf_counters``
+     - event counters and the core's register reads
+   * - ``tdf_ahb_slave``
+     - AHB-Lite slave, staging, fabric side of the handshake
+   * - ``tdf_reset_sync``, ``tdf_sync``
+     - reset synchronizer, two-stage bit synchronizer
+   * - ``tdf_clock_gate``
+     - ICG wrapper
+   * - ``tdf_sram_64x256``, ``tdf_sram_256x128``
+     - macro wrappers
+
+Floorplan
+---------
+
+The macros are 23,230 um2 (5 x 33.25 x 46.8 um and 11 x 16.72 x 84 um). The
+outline is a rectangle of about 2:1 with the long edge south, fixed at the base
+RTL freeze from the measured area at 44% utilization (standard cells and macros
+over the core).
+
+The FIFO macros stand in a row above the input register, each under the pins of
+its 256 bits, with their pins facing west into a channel that holds its write
+data, head queue bits and bypass. Their data pins lie on M4 in two bands, so no
+standard cells are placed within 5 um of the pin edge. The ring band above them
+keeps every stage's byte *k* in the column of its pins. The configuration
+macros stand along the north edge, faced in pairs with the lane logic in the
+channels. The verdict logic sits at the south-east corner under its pins. The
+AHB-Lite slave and the configuration engine sit at the north-west, near the west
+pins.
+
+The south edge carries 1,155 pins on M5 and M7, in byte order from the west
+corner: ``hdr_data`` bytes 0 to 127, ``hdr_desc``, ``hdr_valid``, ``hdr_ready``,
+``verdict_valid`` and ``verdict_data``. The west edge carries the AHB-Lite,
+clock, reset and scan pins on M4 and M6. The north and east edges carry none.
+
+The grid has followpins on M1 and M2, straps on M5 and M6, and a mesh on M8 and
+M9 that carries the block's supply pins. Signals route on M2 to M7. The static
+drop limit of 3% per rail is taken with 3 mW for each fakeram_256x128 and 2 mW
+for each fakeram7_64x256, fed at the M9 pins.
