@@ -163,9 +163,9 @@ one verdict leaves in a cycle.
    * - 60:58
      - type of the third layer stripped
    * - 61
-     - the final front carries IPv4
+     - an IPv4 header was recognized in the final front (status bit 8)
    * - 62
-     - the final front carries IPv6
+     - an IPv6 header was recognized in the final front (status bit 9)
    * - 63
      - at least one term hits
 
@@ -188,8 +188,8 @@ Ethernet
   Destination address (bytes 0 to 5), source address (6 to 11) and type (12
   to 13). A type of 0x8100 or 0x88A8 is a VLAN tag: its 12-bit VLAN ID is the
   low 12 bits of the next 2 bytes, and the type that follows it is read next.
-  At most two tags are taken, so a third tag is an unknown type. The L2 length
-  is 14 plus 4 for each tag. The final type selects the next header: 0x0800
+  At most two tags are taken, so a third tag is an unknown type (key word 5
+  then holds 0x8100 or 0x88A8). The L2 length is 14 plus 4 for each tag. The final type selects the next header: 0x0800
   IPv4, 0x86DD IPv6, 0x8847 or 0x8848 an MPLS label stack. Any other type ends
   the parse at L2.
 
@@ -205,7 +205,8 @@ IPv6
   header other than those below has no L4 header.
 
 L4
-  UDP (17), 8 bytes; TCP (6), 20 bytes; GRE (47), see below. Other protocols
+  UDP (17), 8 bytes, and TCP (6), 20 bytes whatever its data offset. GRE (47)
+  counts as an L4 header only when it is a supported tunnel. Other protocols
   have no L4 header.
 
 The supported tunnel layers are these. A layer whose fields break any of the
@@ -260,7 +261,10 @@ else the end of the L3 header, else the L2 length (0 for an IP front that is not
 recognized). When the required length exceeds *V*, the parse is truncated: the
 truncated flag is set, nothing is stripped, and the parse ends with this front.
 Because bytes beyond *V* read as zero, the parse only uses the fields that it
-can see.
+can see. A header that is recognized but cut by *V* keeps its fields, with the
+missing bytes read as zero. A tunnel header that lies wholly beyond *V* reads as
+zeros, fails its own rules and is not a tunnel, so the parse is not truncated
+by it.
 
 Passes
 ------
@@ -274,6 +278,10 @@ then parsed at once:
   another pass;
 * if it is a tunnel and three layers are stripped, this pass is the last and the
   too-deep flag is set.
+
+A truncated fourth front gives the truncated flag and not the too-deep flag.
+The key of a slice that is too deep is built from the fourth front, unstripped,
+and key word 21 keeps the third layer's tunnel ID.
 
 A front that is not a tunnel on the first pass is parsed once and not stripped,
 so an untunneled slice takes one pass, and a slice with *n* tunnel layers takes
@@ -316,7 +324,8 @@ mask. A field of a header that the parse did not recognize reads as 0.
    * - 16
      - L4 destination port (UDP or TCP)
    * - 17
-     - IPv4 type of service or IPv6 traffic class
+     - IPv4 type of service, or IPv6 traffic class (bits 11 to 4 of bytes 0
+       and 1)
    * - 18
      - IPv4 total length or IPv6 payload length
    * - 19
@@ -422,8 +431,10 @@ of a row (bits 32w+31 to 32w) at offset ``4w`` from it.
    * - 13
      - terms 4 to 7, term *t* in word *t - 4*
 
-Memories 8, 9, 11 and 14 are reserved for builds of up to 20 lanes, and read and
-write with an ERROR response in this one. The contents of the configuration
+Memory *m* from 0 to 9 exists when 2m is less than the lane count. Memory 11
+exists above 16 lanes and holds lanes 16 to 19 at bits 8(l - 16) + 7 to
+8(l - 16). Memories 8, 9, 11 and 14 therefore do not exist at 16 lanes, and a
+write of one of their words or a read of one gets an ERROR response. The contents of the configuration
 memory are undefined after power-up and are kept through either reset.
 
 Registers
@@ -439,8 +450,9 @@ Registers
    * - 0xF000
      - ``ID``
      - read
-     - 0x5444, then the lane count (bits 15:8) and the revision (bits 7:0,
-       1 for this revision)
+     - 0x5444 in bits 31:16, the lane count in bits 15:8 and the revision in
+       bits 7:0 (1 for the base revision, 2 for the revision with range
+       predicates)
    * - 0xF004
      - ``COMMIT``
      - read, write

@@ -1,0 +1,161 @@
+Kava-TDF design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan, and again by a second reading of both. Each
+finding below is a failing case that was worked through the plan. The plan was
+changed where the case held, and each change has a test or run that covers it.
+Cases 13 to 17 come from the second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - A six-stage loop with one head register settles at 10 of 14 S1 slots
+       under saturating two-pass traffic, 429 Mpps against 595.
+     - high
+     - A loop of five stages, so second passes return on the parity that the
+       FIFO does not use. S4 and S5 close in one cycle each.
+     - workload run, ``mpps`` at least 595
+   * - 2
+     - With the FIFO empty but passes in flight, an untunneled slice that loses
+       five S1 slots to returning passes takes 16 cycles (limit 13), or 28 with
+       three layers (limit 25). No design in which returning passes win S1 can
+       meet the limits then.
+     - high
+     - The latency limits apply to an idle block. The interface states the
+       worst case with passes in flight, 5n + 15 cycles for n passes.
+     - latency run: idle case against 13 and 25, in-flight case against
+       5n + 15
+   * - 3
+     - The kit's fakeram_256x128 model ORs a write into the old row and drives
+       X while idle, so 0x0A000001 rewritten as 0x0A000002 reads 0x0A000003,
+       and an operator can never return to off.
+     - high
+     - Own models of both macro types. Read data is captured at the edge after
+       the read.
+     - config run: a row rewritten with fewer bits set and read back
+   * - 4
+     - A fabric reset during an access drops the request while the core still
+       sees it, so a row can be written from changing bits, and a late
+       acknowledge can complete the next access with OKAY although its write
+       was lost.
+     - high
+     - The core copies the request bundle. The acknowledge handshake is made
+       safe by the flush handshake of case 15.
+     - fabric reset run: reset in mid-access, then a transfer in the first
+       cycle after it
+   * - 5
+     - ``hdr_ready`` cleared synchronously is still high at the edge at which
+       the core reset takes effect, so a slice is taken into cleared logic. A
+       fabric reset released through a synchronizer keeps the slave in reset
+       two cycles after the master, so a write in the first cycle is lost with
+       OKAY.
+     - high
+     - ``hdr_ready`` is cleared one cycle before the logic (case 14).
+       ``fabric_rst_n`` is the bus reset, released on a ``fabric_clk`` edge and
+       used without a synchronizer.
+     - core reset run; fabric reset run with a write in the first cycle
+   * - 6
+     - Lane counts other than 16 overflow the rows (17 lanes need 136 bits of
+       lane control and 264 bits of terms), odd counts leave half a macro
+       unused, and at 20 lanes the memories no longer fit the north band.
+     - medium
+     - Even lane counts only, a 2-bit operator and an 8-bit action, a table of
+       macros per lane count, and the outline derived after the count is set.
+     - first synthesis: cell count by unit and the chosen lane count
+   * - 7
+     - Counting accepted slices inflates throughput through the 64-slice FIFO:
+       588 Mpps of real throughput reads as over 595 in a run under about
+       11,000 cycles.
+     - medium
+     - ``mpps`` counts verdicts over at least 20,000 cycles after the FIFO has
+       filled, with the slices held printed at both ends.
+     - workload run
+   * - 8
+     - Committing a row on its fourth word breaks for a WRAP4 burst that
+       starts at word 2, for descending writes and for narrow writes.
+     - medium
+     - Superseded by the commit register of case 16. Narrow transfers get
+       ERROR.
+     - config run: WRAP4, INCR, descending and byte writes
+   * - 9
+     - The plan gave 25 cycles for three passes with a seventh loop stage. It
+       gives 26.
+     - low
+     - Corrected with the five-stage loop: 10 and 20 cycles.
+     - latency run
+   * - 10
+     - Port register skew was listed among the project's own scripts, but it is
+       a check of the sign-off command.
+     - low
+     - Left to the sign-off command.
+     - sign-off run, clocks check
+   * - 11
+     - About 2,850 SRAM inputs need hold buffers, which the cell budget leaves
+       out.
+     - low
+     - The channels in front of the macros leave room for them.
+     - routed sign-off, hold at the fast corner
+   * - 12
+     - The limits set ``cells`` at 96,000, twice the plan's 48,000.
+     - low
+     - None. Synthesis settings alone move the count by half, and the lane
+       count rule holds the design to the estimate.
+     - first synthesis cell count against 48,000
+   * - 13
+     - With one head register and reads on odd cycles only, a mixed burst of
+       three, two, two and one passes followed by two-pass traffic locks S1 at
+       one new slice in three cycles, 400 Mpps, and never recovers. A two-slice
+       queue recovers from that burst but still gives 514 Mpps for a repeating
+       one, two, three mix.
+     - high
+     - A three-slice head queue with read-ahead, which keeps 600 Mpps for the
+       burst and for repeating mixes. Random mixes reach about 570 Mpps at this
+       depth, because the S1 and read slots are both 99% loaded at line rate.
+       This limit is stated in the interface and stays open.
+     - mixed run, ``mpps_mixed``; slot model
+   * - 14
+     - A core reset asserted asynchronously reaches registers that use it as
+       synchronous data, so a write enable and an address can capture
+       different cycles and write a retained row at a wrong address. An
+       asynchronously cleared ``hdr_ready`` can make the neighbor's flops
+       metastable.
+     - high
+     - Both edges of ``core_rst_n`` are synchronized before any use. The second
+       stage clears ``hdr_ready`` one cycle before the third resets the logic.
+     - core reset run; crossings check
+   * - 15
+     - After a fabric reset the slave can raise a new request while the core
+       still finishes the abandoned one. With equal sequence bits the new
+       transfer completes with the old acknowledge, and with different ones
+       both sides wait forever.
+     - high
+     - A flush handshake after each fabric reset, which the core answers only
+       when idle with the request seen low. New core accesses wait for it. The
+       sequence bit is dropped.
+     - fabric reset run: reset while the core waits for a free memory cycle,
+       then a transfer in the first cycle after it
+   * - 16
+     - A burst that stops after one staged word leaves it staged, so a later
+       in-order write of the same row commits three new words and one old one
+       with OKAY.
+     - high
+     - Rows commit only on a write to ``COMMIT``, which needs all four words
+       staged, and which clears the staging. Either reset clears it too.
+     - config run: partial row, then a full row and ``COMMIT``; ``COMMIT`` with a
+       word missing
+   * - 17
+     - A range test uses the mask as its upper bound, so a key word that holds
+       two fields (source and destination port) cannot express a range on one
+       of them.
+     - high
+     - Every numeric field has its own zero-extended key word, fixed before the
+       base RTL.
+     - model self-test: destination port 1000 to 2000 with any source port

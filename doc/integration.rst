@@ -1,0 +1,95 @@
+Kava-TDF integration notes
+==========================
+
+The chip carries eight ``tdf`` blocks, one for each 400GbE port. Each is a
+hard macro with its own header, verdict and AHB-Lite ports, and shares only the
+clocks, resets, supplies and scan control with its neighbors. The block is
+delivered as GDS, LEF, Liberty for the slow, typical and fast corners, the
+routed netlist, SPEF and the SDC of each mode, built by ``make handoff``.
+
+Clocks
+------
+
+``core_clk`` runs at 1.2 GHz and ``fabric_clk`` at 400 MHz, from unrelated
+sources. The block holds no clock divider or multiplexer, so the chip's clock
+tree reaches the two clock pins only. Port timing is quoted from the mean clock
+arrival at the block's registers, so the chip balances its own port registers
+to the block's insertion delay given in the Liberty view.
+
+In scan shift both clocks run at 100 MHz and may come from one source, since
+each chain stays in one clock domain.
+
+Resets
+------
+
+``core_rst_n`` may be driven by any source. The block synchronizes both of its
+edges. ``fabric_rst_n`` must be the AHB-Lite bus reset of the master that
+drives the port, asserted and released on a ``fabric_clk`` edge. Either reset
+can be applied alone, as the interface document states in Resets. After a core
+reset, software polls ``ID`` until it reads OKAY before it writes the
+configuration.
+
+Header and verdict ports
+------------------------
+
+The header port takes a slice at most every second cycle, and ``hdr_ready`` is
+registered, so the neighbor needs no combinational path from ``hdr_ready`` to
+``hdr_valid``. The verdict port has no ready signal: the neighbor must take one
+verdict in every cycle in which ``verdict_valid`` is high. Verdicts leave in
+completion order and are matched by tag.
+
+.. list-table:: Port budgets at the slow corner
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget inside the block
+   * - ``hdr_data``, ``hdr_desc``, ``hdr_valid``
+     - ``core_clk``
+     - input delay 375 ps
+   * - ``hdr_ready``
+     - ``core_clk``
+     - output delay 415 ps
+   * - ``verdict_valid``, ``verdict_data``
+     - ``core_clk``
+     - output delay 335 ps
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - input and output delay 1.1 ns
+
+Pins
+----
+
+The header, ready and verdict pins lie on the south edge on M5 and M7 in the
+neighbor pipeline's byte order, byte 0 of ``hdr_data`` at the west corner,
+followed by ``hdr_desc``, ``hdr_valid``, ``hdr_ready``, ``verdict_valid`` and
+``verdict_data``. The AHB-Lite, clock, reset and scan pins lie on the west edge
+on M4 and M6. The north and east edges have no pins, so blocks can abut there.
+The final revision keeps the base outline, pins, layers and order.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with its pins on M9 in a mesh
+that the chip's M9 grid overlaps. Signals stay on M1 to M7, and M8 and M9 carry
+only the supply. The block's own static drop is budgeted at 3% of the supply,
+taken from its M9 pins. The chip's own drop to those pins adds to it.
+
+Scan
+----
+
+Full scan uses 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
+clocked by ``core_clk`` and chain 15 by ``fabric_clk``. ``scan_en`` selects
+shift and enables every clock gate. ``scan_mode`` bypasses the core reset
+synchronizer so that both resets come from their pins. Both are held low in
+functional operation. The chains end on ordinary registers, never on the first
+stage of a synchronizer.
+
+Configuration
+-------------
+
+A profile is written row by row: the four words of a row are written in any
+order, then ``COMMIT`` is written, and its OKAY response means that every
+slice taken from then on uses the new row. A profile is changed safely by
+writing its terms last, with a term disabled while the lanes it uses are
+rewritten.
