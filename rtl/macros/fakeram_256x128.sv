@@ -1,0 +1,22 @@
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] rows [256];
+
+  // a write returns the old row, and an idle macro keeps its last output
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        rows[addr_in] <= wd_in;
+      end
+      rd_out <= rows[addr_in];
+    end
+  end
+
+endmodule
