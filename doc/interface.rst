@@ -103,8 +103,9 @@ Header port
 A slice is transferred at a rising edge of ``core_clk`` at which both
 ``hdr_valid`` and ``hdr_ready`` are high. ``hdr_ready`` does not depend on
 ``hdr_valid``. The port takes at most one slice every two cycles, which is
-600 Mpps at 1.2 GHz. ``hdr_ready`` is low while the core is in reset and while
-the FIFO and the input register are full.
+600 Mpps at 1.2 GHz, so ``hdr_ready`` is low in the cycle after every slice
+taken. It is also low while the core is in reset and while the FIFO and the
+input register are full.
 
 Fields are in network byte order: a field of *n* bytes at offset *o* is the
 value of bytes *o* to *o+n-1*, with byte *o* most significant. Bit 7 of a byte is
@@ -478,7 +479,8 @@ Registers
      - read
      - verdicts with the truncated flag
 
-The counters are 32 bits, wrap, and are cleared by the core reset. A write to a
+The counters are 32 bits, wrap, and are cleared by the core reset. A read
+returns the value that the core holds while it serves the read. A write to a
 read-only register, and any access to another address from 0xF000 to 0xFFFF,
 gets an ERROR response.
 
@@ -507,10 +509,11 @@ word. The order of the words is free, so wrapping and incrementing bursts and
 descending writes all work, and a word written twice keeps its last value.
 
 A write of any value to ``COMMIT`` stores the staged row into the memory when
-all four flags are set, and clears the flags. It completes with OKAY once the
+all four flags are set, and clears the flags. A read of ``COMMIT`` right after
+a staging write includes that write. After either reset ``COMMIT`` reads 0. It completes with OKAY once the
 row is written, so every slice taken after it completes uses the new row. When
-any flag is clear, the write to ``COMMIT`` gets an ERROR response, stores
-nothing and clears the flags. Either reset clears the flags.
+any flag is clear, the write to ``COMMIT`` gets an ERROR response (after one
+wait state), stores nothing and clears the flags. Either reset clears the flags.
 
 A slice reads the lane memories and the term memories at different cycles of
 its last pass. A slice taken before the ``COMMIT`` write starts, whose verdict
@@ -578,6 +581,10 @@ A core reset alone:
 * clears the counters, and keeps the configuration memory;
 * makes the AHB-Lite slave answer every transfer with ERROR until the core is
   running again, and clears the staging register.
+
+A ``COMMIT`` in flight when the core reset arrives is answered with OKAY, and
+the row is stored, or with ERROR, and the row holds either its old or its new
+contents, never a mix.
 
 After ``core_rst_n`` rises, ``hdr_ready`` rises within 4 cycles, and the first
 slice is taken normally. The AHB-Lite slave sees the core running again within

@@ -23,10 +23,11 @@ S5, and the last pass continues through S6 to S9.
      - Work in the cycle that ends at this register
    * - IN
      - input register
-     - port sampling; bytes beyond the valid length cleared
+     - port sampling
    * - HD
      - head queue
-     - SRAM read data, or bypass from IN
+     - SRAM read data, or bypass from IN; bytes beyond the valid length are
+       cleared on the FIFO write data and on the bypass
    * - S1
      - merge
      - grant and 2:1 select between the returning S5 slice and the head
@@ -154,8 +155,11 @@ block therefore meets line rate for two passes a packet and for repeating
 mixes that average two, and the FIFO absorbs random bursts.
 
 ``hdr_ready`` is registered. It is high in a cycle when the input register is
-empty or will move its slice at the end of that cycle, and low from the cycle
-before a core reset takes effect.
+empty or will move its slice at the end of that cycle, low in the cycle after a
+slice is taken, and low from the cycle before a core reset takes effect. The
+bytes beyond the valid length are cleared after the input register rather than
+before it, because the descriptor's length pins leave only about 450 ps after
+the input budget.
 
 Memories
 --------

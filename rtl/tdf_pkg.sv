@@ -9,6 +9,7 @@ package tdf_pkg;
   localparam int TERMS = 8;
   localparam int MAX_LANES = 20;
   localparam int COLUMN_GROUPS = 16;
+  localparam int SELECT_COPIES = SLICE_BITS / 64 + 1;
   localparam int REVISION = 1;
 
   // front kinds
@@ -24,10 +25,12 @@ package tdf_pkg;
   localparam logic [2:0] LAYER_GTPU = 3'd4;
 
   // lane operators
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic [1:0] OP_OFF = 2'd0;
   localparam logic [1:0] OP_EQUAL = 2'd1;
   localparam logic [1:0] OP_NOT_EQUAL = 2'd2;
   localparam logic [1:0] OP_RANGE = 2'd3;
+  /* verilator lint_on UNUSEDPARAM */
 
   // configuration memory index, address bits 15:12
   localparam logic [3:0] MEMORY_CONTROL = 4'd10;
@@ -35,16 +38,8 @@ package tdf_pkg;
   localparam logic [3:0] MEMORY_REGISTERS = 4'd15;
 
   // descriptor fields
-  function automatic logic [15:0] desc_tag(input logic [63:0] desc);
-    return desc[15:0];
-  endfunction
-
-  function automatic logic [7:0] desc_profile(input logic [63:0] desc);
-    return desc[23:16];
-  endfunction
-
-  function automatic logic [7:0] desc_valid_length(input logic [63:0] desc);
-    return (desc[31:24] > 8'd128) ? 8'd128 : desc[31:24];
+  function automatic logic [7:0] desc_valid_length(input logic [7:0] length);
+    return (length > 8'd128) ? 8'd128 : length;
   endfunction
 
   typedef struct packed {
