@@ -1,0 +1,1 @@
+export OPENROAD_EXE ?= /usr/local/bin/laypnr

@@ -1,0 +1,30 @@
+SYNTH_DIR := build/synth
+EQCHECK_DIR := build/eqcheck
+RTL_FILES := $(wildcard rtl/*.sv)
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: synth synth-units eqcheck eqcheck-layout
+
+# synthesis
+synth: $(SYNTH_DIR)/tdf.v
+
+$(SYNTH_DIR)/tdf.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/netlist.run.json tools/synth.tcl $(SYNTH_DIR) netlist > $(SYNTH_DIR)/netlist.log 2>&1 || { tail -20 $(SYNTH_DIR)/netlist.log; exit 1; }
+
+synth-units: $(SYNTH_DIR)/units.cells.txt
+
+$(SYNTH_DIR)/units.cells.txt: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) units > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+
+# equivalence of the synthesized netlist, guided by the synthesis stages
+eqcheck: $(SYNTH_DIR)/tdf.v
+	mkdir -p $(EQCHECK_DIR)
+	tools/eqcheck.sh $(SYNTH_DIR)/tdf.v $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth > $(EQCHECK_DIR)/synth.log 2>&1 || { tail -20 $(EQCHECK_DIR)/synth.log; exit 1; }
+
+# equivalence of a netlist that the layout wrote, with its scan chains stitched
+eqcheck-layout:
+	test -n "$(LAYOUT_NETLIST)"
+	mkdir -p $(EQCHECK_DIR)
+	tools/eqcheck.sh $(LAYOUT_NETLIST) none $(EQCHECK_DIR)/layout scan > $(EQCHECK_DIR)/layout.log 2>&1 || { tail -20 $(EQCHECK_DIR)/layout.log; exit 1; }
