@@ -100,8 +100,10 @@ Pass state
      - 32
      - 0
 
-S3 computes the pass state that follows the strip. S5 increments the pass count
-of a slice that recirculates.
+S3 computes the front kind, layer type and tunnel ID that follow the strip, and
+S4 subtracts the strip amount from the remaining valid length and adds it to
+the bytes stripped, which keeps the adders off the S3 path. S5 increments the
+pass count of a slice that recirculates.
 
 Input, FIFO and head queue
 --------------------------

@@ -63,7 +63,7 @@ module tdf_outer_parser
     .result(s2_result)
   );
 
-  // pass state after the strip
+  // pass state after the strip; the shifter applies the length arithmetic
   logic strip_layer;
   logic [5:0] strip_steps;
   pass_state_t next_state;
@@ -75,8 +75,6 @@ module tdf_outer_parser
     next_state = s2_state;
     if (strip_layer) begin
       next_state.front = s2_result.next_front;
-      next_state.valid_length = s2_state.valid_length - {1'b0, s2_result.strip};
-      next_state.stripped = s2_state.stripped + {1'b0, s2_result.strip};
       next_state.tunnel_id = s2_result.tunnel_id;
       case (s2_state.passes)
         2'd0: next_state.layer_types[2:0] = s2_result.layer_type;

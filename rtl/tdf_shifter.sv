@@ -35,6 +35,18 @@ module tdf_shifter
     end
   end
 
+  // lengths after the strip, moved here from S3 to shorten its path
+  logic [7:0] strip_bytes;
+  pass_state_t next_state;
+
+  assign strip_bytes = {1'b0, s3_strip_steps[COLUMN_GROUPS - 1], 1'b0};
+
+  always_comb begin
+    next_state = s3_state;
+    next_state.valid_length = s3_state.valid_length - strip_bytes;
+    next_state.stripped = s3_state.stripped + strip_bytes;
+  end
+
   // S4 register
   tdf_clock_gate u_gate (
     .clk(clk),
@@ -46,7 +58,7 @@ module tdf_shifter
   always_ff @(posedge gated_clk) begin
     s4_slice.desc <= s3_slice.desc;
     s4_slice.data <= level[LEVELS];
-    s4_state <= s3_state;
+    s4_state <= next_state;
   end
 
   always_ff @(posedge clk) begin
