@@ -1,0 +1,49 @@
+export TDF_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export PLATFORM = asap7
+export DESIGN_NAME = tdf
+export DESIGN_NICKNAME = tdf
+
+# netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES = $(TDF_NETLIST)
+export SDC_FILE = $(TDF_SDC)
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export MACRO_NAMES = fakeram7_64x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# the macros have a single typical view, so both corners read it
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(TDF_FLOW_DIR)/layer_rc.tcl
+
+# outline
+export CORE_UTILIZATION = 44
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2.16
+
+# floorplan
+export FOOTPRINT_TCL = $(TDF_FLOW_DIR)/pin_placement.tcl
+export POST_FLOORPLAN_TCL = $(TDF_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TDF_FLOW_DIR)/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(TDF_FLOW_DIR)/check_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TDF_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TDF_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TDF_FLOW_DIR)/check_floorplan_stage.tcl
+
+# placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(TDF_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TDF_FLOW_DIR)/check_place_stage.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,91 @@
+TDF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+include $(TDF_ROOT)/tools/flow_tools.mk
+
+export TDF_NETLIST ?= $(TDF_ROOT)/build/synth/tdf.v
+export TDF_SDC ?= $(TDF_ROOT)/build/synth/tdf.sdc
+
+FLOW_WORK ?= $(TDF_ROOT)/build/flow
+FLOW_CORES ?= 4
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tdf/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/tdf/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tdf/base
+OPENROAD ?= openroad
+
+# scan twins must stay usable for sizing, and DFFHQx4 has none
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TDF_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(FLOW_RESULTS)/1_2_yosys.v \
+	-o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+.PHONY: flow-inputs floorplan place place-def place-netlist place-image place-report check-floorplan check-floorplan-case place-early clean-flow
+
+# a new netlist or SDC restarts the flow from its first database
+$(FLOW_RESULTS)/1_2_yosys.v: $(TDF_NETLIST)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+	cp $< $@
+
+# constraints may source files that lie beside them
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(wildcard $(dir $(TDF_SDC))*.sdc)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+	cp $(dir $(TDF_SDC))*.sdc $(@D)
+	cp $(TDF_SDC) $@
+
+flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: flow-inputs
+	$(ORFS) floorplan
+
+place: flow-inputs
+	$(ORFS) place
+
+place-def: $(FLOW_RESULTS)/3_place.def
+
+$(FLOW_RESULTS)/3_place.def: place
+	if [ ! -f $@ ] || [ $(FLOW_RESULTS)/3_place.odb -nt $@ ]; then \
+		ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$@ \
+		$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(TDF_ROOT)/flow/write_def.tcl; \
+	fi
+
+place-netlist: $(FLOW_RESULTS)/3_place.v
+
+$(FLOW_RESULTS)/3_place.v: place
+	if [ ! -f $@ ] || [ $(FLOW_RESULTS)/3_place.odb -nt $@ ]; then \
+		ODB_FILE=$(FLOW_RESULTS)/3_place.odb VERILOG_FILE=$@ \
+		$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(TDF_ROOT)/flow/write_netlist.tcl; \
+	fi
+
+place-image: $(FLOW_WORK)/tdf_place.png
+
+$(FLOW_WORK)/tdf_place.png: $(FLOW_RESULTS)/3_place.def
+	$(FLOW_ENV) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init $(TDF_ROOT)/flow/layout_image.tcl
+
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	grep -q "placed report complete" $(FLOW_LOGS)/3_report.log
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	$(FLOW_ENV) DEF_FILE=$< $(OPENROAD_EXE) -exit -no_init $(TDF_ROOT)/scripts/check_floorplan.tcl
+
+# the moved pin must be caught, and by the pin checks
+check-floorplan-case: $(FLOW_RESULTS)/3_place.def
+	$(FLOW_ENV) DEF_FILE=$< EDIT_FILE=$(TDF_ROOT)/tests/cases/floorplan_moved_pin.tcl \
+		$(OPENROAD_EXE) -exit -no_init $(TDF_ROOT)/scripts/check_floorplan.tcl \
+		> $(FLOW_LOGS)/check_floorplan_case.log 2>&1; test $$? -eq 1
+	grep -q "FAIL pin hdr_data\[8\]" $(FLOW_LOGS)/check_floorplan_case.log
+
+place-early: $(FLOW_RESULTS)/3_place.def
+	cd $(TDF_ROOT) && signoff run signoff/tdf.toml --early $<
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

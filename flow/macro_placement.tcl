@@ -1,0 +1,162 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::core_lx [$core xMin]
+set ::core_ly [$core yMin]
+set ::core_ux [$core xMax]
+set ::core_uy [$core yMax]
+set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# macro pins sit on M4 tracks only when the origin is on the M4 pitch
+set ::pin_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+
+proc um {value} {
+  return [expr {$value * [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap_x {x} {
+  return [expr {$::core_lx + int(ceil(double($x - $::core_lx) / $::site_width)) * $::site_width}]
+}
+
+# rows and M4 tracks meet every few rows, so search down (or up) for such a row
+proc snap_y {y direction} {
+  set y [expr {$::core_ly + int(floor(double($y - $::core_ly) / $::row_height)) * $::row_height}]
+  if {$direction == "up" && $y < $::core_ly} {
+    set y $::core_ly
+  }
+  for {set step 0} {$step < 100} {incr step} {
+    if {$y % $::pin_pitch == 0} {
+      return $y
+    }
+    if {$direction == "up"} {
+      set y [expr {$y + $::row_height}]
+    } else {
+      set y [expr {$y - $::row_height}]
+    }
+  }
+  utl::error FLW 914 "no row lies on the M4 pitch, check the core margin"
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc place_memory {name x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orient -exact
+  utl::info FLW 910 [format "%-50s %-3s %9.3f %9.3f" $name $orient [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return [[[[ord::get_db_block] findInst $name] getBBox] xMax]
+}
+
+proc pin_span {pins} {
+  set block [ord::get_db_block]
+  set lx {}
+  set ux {}
+  foreach pin $pins {
+    set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+    if {$lx == {} || [$box xMin] < $lx} {
+      set lx [$box xMin]
+    }
+    if {$ux == {} || [$box xMax] > $ux} {
+      set ux [$box xMax]
+    }
+  }
+  return [list $lx $ux]
+}
+
+# sort the macros into their memories
+set fifo [macros_of fakeram7_64x256]
+set terms {}
+set control {}
+set lanes {}
+foreach name [macros_of fakeram_256x128] {
+  if {[regexp -nocase {term} $name]} {
+    lappend terms $name
+  } elseif {[regexp -nocase {control|ctrl} $name]} {
+    lappend control $name
+  } else {
+    lappend lanes $name
+  }
+}
+if {[llength $fifo] != 5 || [llength $terms] != 2 || [llength $control] < 1 || [llength $lanes] < 7} {
+  utl::error FLW 911 "unexpected macros: [llength $fifo] fifo, [llength $lanes] lane, [llength $control] control, [llength $terms] term"
+}
+
+# fifo row above the input register band, each macro under the pins of its 256 bits
+set fifo_band [um 10]
+set fifo_channel [um 20]
+set keep_out [um 5]
+set fifo_master [[ord::get_db] findMaster fakeram7_64x256]
+set fifo_width [$fifo_master getWidth]
+set fifo_height [$fifo_master getHeight]
+set fifo_y [snap_y [expr {$::core_ly + $fifo_band + $::row_height - 1}] up]
+set previous_right $::core_lx
+for {set index 0} {$index < 5} {incr index} {
+  set pins {}
+  if {$index < 4} {
+    for {set bit 0} {$bit < 256} {incr bit} {
+      lappend pins "hdr_data\[[expr {256 * $index + $bit}]\]"
+    }
+  } else {
+    for {set bit 0} {$bit < 64} {incr bit} {
+      lappend pins "hdr_desc\[$bit\]"
+    }
+  }
+  lassign [pin_span $pins] pins_lx pins_ux
+  set x [expr {($pins_lx + $pins_ux) / 2 - ($fifo_width + $fifo_channel) / 2 + $fifo_channel}]
+  set x [expr {max($x, $previous_right + $fifo_channel)}]
+  set x [snap_x $x]
+  if {$x + $fifo_width > $::core_ux} {
+    set x [expr {[snap_x [expr {$::core_ux - $fifo_width}]] - $::site_width}]
+  }
+  set previous_right [place_memory [lindex $fifo $index] $x $fifo_y R0]
+
+  # the data pins fill every M4 track, so the pin edge keeps cells away
+  create_blockage -region [list [expr {double($x - $keep_out) / $dbu}] [expr {double($fifo_y) / $dbu}] \
+    [expr {double($x) / $dbu}] [expr {double($fifo_y + $fifo_height) / $dbu}]]
+}
+
+# north row from the west: lane pairs, the control memory, lane pairs and the term pair
+set half [expr {([llength $lanes] + 1) / 2}]
+set groups {}
+for {set index 0} {$index < $half} {incr index 2} {
+  lappend groups [lrange $lanes $index [expr {min($index + 1, $half - 1)}]]
+}
+lappend groups $control
+for {set index $half} {$index < [llength $lanes]} {incr index 2} {
+  lappend groups [lrange $lanes $index [expr {min($index + 1, [llength $lanes] - 1)}]]
+}
+lappend groups $terms
+
+set lane_master [[ord::get_db] findMaster fakeram_256x128]
+set lane_width [$lane_master getWidth]
+set lane_height [$lane_master getHeight]
+set config_band [um 12]
+set macro_count [llength [concat {*}$groups]]
+# every macro is snapped up to a site, which the channels give back
+set channel [expr {($::core_ux - $::core_lx - $config_band - $macro_count * ($lane_width + $::site_width)) / [llength $groups]}]
+set channel [expr {$channel / $::site_width * $::site_width}]
+if {$channel < [um 10]} {
+  utl::error FLW 912 "north channels of [expr {double($channel) / $dbu}] um are too narrow"
+}
+utl::info FLW 913 "north channels [format %.2f [expr {double($channel) / $dbu}]] um"
+
+# a pair faces its pins into one channel, a single macro faces west
+set north_y [snap_y [expr {$::core_uy - $lane_height}] down]
+set x [expr {$::core_lx + $config_band}]
+foreach group $groups {
+  if {[llength $group] == 2} {
+    set x [place_memory [lindex $group 0] [snap_x $x] $north_y MY]
+    set x [place_memory [lindex $group 1] [snap_x [expr {$x + $channel}]] $north_y R0]
+  } else {
+    set x [place_memory [lindex $group 0] [snap_x [expr {$x + $channel}]] $north_y R0]
+  }
+}
