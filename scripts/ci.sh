@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log" | sed 's/^/      /'
+  fi
+}
+
+step lint make lint
+step model make model-test
+step bench signoff run signoff/tdf.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+step synthesis make synth
+step equivalence make eqcheck
+step placement make place
+step floorplan make check-floorplan
+step floorplan-bad-case make check-floorplan-case
+step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 8
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
