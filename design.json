@@ -68,9 +68,11 @@
       "+test=mixed",
       "+test=latency",
       "+test=tunnels",
+      "+test=tunnels +seed=3",
       "+test=backpressure",
       "+test=config",
       "+test=core_reset",
+      "+test=core_reset +seed=5",
       "+test=fabric_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -377,7 +377,7 @@ For an IP front, words 0 to 5 and status bits 6 and 7 are 0.
 Predicate lanes and filter terms
 --------------------------------
 
-Each profile has 16 predicate lanes and 8 filter terms. Lane *l* selects key
+Each profile has 14 predicate lanes and 8 filter terms. Lane *l* selects key
 word *s* (values 24 to 31 read a word of 0) and compares it with its 32-bit
 value *v* under its 32-bit mask *m*.
 
@@ -401,7 +401,7 @@ value *v* under its 32-bit mask *m*.
      - 0 in this revision
 
 A term is a 32-bit word with an enable (bit 31), a lane mask (bits 27 to 8, bit
-8 + *l* for lane *l*) and an action (bits 7 to 0). Bits 30 to 28 are ignored.
+8 + *l* for lane *l*, room for 20 lanes) and an action (bits 7 to 0). Bits 30 to 28 are ignored.
 Term *t* hits when it is enabled and every lane in its lane mask has the result
 1. A mask bit for a lane that the block does not have makes the term never
 hit. An enabled term with an empty lane mask always hits, which makes a default
@@ -421,12 +421,13 @@ of a row (bits 32w+31 to 32w) at offset ``4w`` from it.
 
    * - Memory *m*
      - Contents of row *p*
-   * - 0 to 7
+   * - 0 to 6
      - lanes 2m and 2m+1: bits 31:0 value and 63:32 mask of lane 2m, bits
        95:64 value and 127:96 mask of lane 2m+1
    * - 10
      - lane control: bits 8l+4 to 8l select the key word of lane *l*, bits
-       8l+6 to 8l+5 its operator, bit 8l+7 is ignored
+       8l+6 to 8l+5 its operator, bit 8l+7 is ignored; bits 127 to 112 are
+       ignored
    * - 12
      - terms 0 to 3, term *t* in word *t*
    * - 13
@@ -434,8 +435,8 @@ of a row (bits 32w+31 to 32w) at offset ``4w`` from it.
 
 Memory *m* from 0 to 9 exists when 2m is less than the lane count. Memory 11
 exists above 16 lanes and holds lanes 16 to 19 at bits 8(l - 16) + 7 to
-8(l - 16). Memories 8, 9, 11 and 14 therefore do not exist at 16 lanes, and a
-write of one of their words or a read of one gets an ERROR response. The contents of the configuration
+8(l - 16). Memories 7, 8, 9, 11 and 14 therefore do not exist at 14 lanes, and
+a write of one of their words or a read of one gets an ERROR response. The contents of the configuration
 memory are undefined after power-up and are kept through either reset.
 
 Registers
@@ -512,8 +513,10 @@ A write of any value to ``COMMIT`` stores the staged row into the memory when
 all four flags are set, and clears the flags. A read of ``COMMIT`` right after
 a staging write includes that write. After either reset ``COMMIT`` reads 0. It completes with OKAY once the
 row is written, so every slice taken after it completes uses the new row. When
-any flag is clear, the write to ``COMMIT`` gets an ERROR response (after one
-wait state), stores nothing and clears the flags. Either reset clears the flags.
+any flag is clear, the write to ``COMMIT`` gets an ERROR response, stores
+nothing and clears the flags. The slave decides on a write to ``COMMIT`` in its
+data phase, so every such write has at least one wait state, and its ERROR
+response takes three cycles. Either reset clears the flags.
 
 A slice reads the lane memories and the term memories at different cycles of
 its last pass. A slice taken before the ``COMMIT`` write starts, whose verdict
@@ -562,8 +565,8 @@ A transfer that needs the core (reads, and writes to ``COMMIT``) crosses to the
 core clock and back through two-stage synchronizers. With the core idle it
 takes about 6 ``fabric_clk`` cycles. The core performs a memory access in a
 cycle in which the verdict pipeline does not read that memory. When it has
-waited 16 core cycles without one, it stops new slices from entering the
-pipeline until the access is done, which bounds the wait to about 40 core
+waited 4 core cycles without one, it stops new slices from entering the
+pipeline until the access is done, which bounds the wait to about 20 core
 cycles, because every pass in flight leaves the loop within 10 cycles.
 
 Resets

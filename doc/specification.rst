@@ -178,13 +178,13 @@ Memories
      - none
      - one slice, bits 0 to 1,087; bits 1,088 to 1,279 unused
    * - lane value and mask
-     - 8 x fakeram_256x128
-     - 0 to 7
+     - 7 x fakeram_256x128
+     - 0 to 6
      - lanes 2m and 2m+1 of profile *p*
    * - lane control
      - 1 x fakeram_256x128
      - 10
-     - select and operator of 16 lanes
+     - select and operator of 14 lanes
    * - filter terms
      - 2 x fakeram_256x128
      - 12, 13
@@ -249,10 +249,12 @@ has been seen high and then low. So no acknowledge of an abandoned access can be
 taken for a new one, and the handshake can never wait on both sides.
 
 The core's configuration engine waits for a cycle in which the pipeline does
-not read the addressed memory group. After 16 cycles it raises a hold that stops
+not read the addressed memory group. After 4 cycles it raises a hold that stops
 the head queue from entering S1. Returning passes still enter, and the loop is
-empty within 10 cycles, so the access completes within about 30 cycles of the
-hold.
+empty within 10 cycles, so the access completes within about 16 cycles of the
+hold. A longer wait before the hold would never be reached: a run of last
+passes longer than about eight cycles needs more new slices than the FIFO can
+read.
 
 The core reports that it is running with a flag that rises 8 cycles after the
 synchronized core reset ends, and falls with it. The slave synchronizes it, and
@@ -334,10 +336,35 @@ Units
    * - ``tdf_sram_64x256``, ``tdf_sram_256x128``
      - macro wrappers
 
+Size and lane count
+-------------------
+
+The plan is 48,000 standard cells. The first synthesis (run ``synth-01`` in the
+runs table) counted cells by unit at 16 lanes and repeated the count at 14 and
+18 lanes. The head queue of three slices makes the input unit more than twice
+the first estimate, and 14 lanes bring the block nearest the plan, so the block
+has 14 lanes and 15 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cells
+     - Macros
+   * - 14
+     - 48,479
+     - 15
+   * - 16
+     - 50,008
+     - 16
+   * - 18
+     - 50,776
+     - 18
+
 Floorplan
 ---------
 
-The macros are 23,230 um2 (5 x 33.25 x 46.8 um and 11 x 16.72 x 84 um). The
+The macros are 21,826 um2 (5 x 33.25 x 46.8 um and 10 x 16.72 x 84 um). The
 outline is a rectangle of about 2:1 with the long edge south, fixed at the base
 RTL freeze from the measured area at 44% utilization (standard cells and macros
 over the core).

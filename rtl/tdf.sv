@@ -1,7 +1,7 @@
 module tdf
   import tdf_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

@@ -1,7 +1,7 @@
 module tdf_ahb_slave
   import tdf_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,

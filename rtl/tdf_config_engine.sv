@@ -118,7 +118,7 @@ module tdf_config_engine
             end else begin
               state <= READ;
             end
-          end else if (wait_count == 4'd15) begin
+          end else if (wait_count == 4'd3) begin
             cfg_hold <= 1'b1;
           end else begin
             wait_count <= wait_count + 4'd1;

@@ -1,5 +1,5 @@
 module tdf_config_path #(
-  parameter int LANES = 16
+  parameter int LANES = 14
 ) (
   input  logic         core_clk,
   input  logic         core_reset,
