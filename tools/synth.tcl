@@ -25,7 +25,12 @@ foreach file [lsort [glob rtl/*.sv]] {
     lappend rtl $file
   }
 }
-read_rtl -top tdf {*}$rtl
+# the lane count is a parameter of the top, 16 unless the environment sets another for a trial
+if {[info exists ::env(TDF_LANES)]} {
+  read_rtl -top tdf -parameter LANES=$::env(TDF_LANES) {*}$rtl
+} else {
+  read_rtl -top tdf {*}$rtl
+}
 
 # registers keep their names and values for the register-by-register checks
 set_register_policy keep
