@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+LIMITS = {"base": 44.0, "final": 48.0}
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+def read_lefs():
+    if not os.environ.get("FLOW_HOME"):
+        fail("FLOW_HOME is not set, so the ASAP7 LEF files cannot be found")
+    files = glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/*.lef"))
+    if not files:
+        fail("no LEF files under $FLOW_HOME/platforms/asap7/lef")
+    macros = {}
+    sites = {}
+    for path in files:
+        name = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    name = words[1]
+                    table = macros if words[0] == "MACRO" else sites
+                    table.setdefault(name, {"class": None, "size": None})
+                elif name and words[:1] == ["CLASS"] and table[name]["class"] is None:
+                    table[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[:1] == ["SIZE"] and table[name]["size"] is None:
+                    table[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return macros, sites
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Utilization of a DEF: standard cells (tap cells and ties included) and macros over the core, "
+        "the bounding box of the rows. Fill and decap cells are not counted.")
+    parser.add_argument("def_file")
+    parser.add_argument("--limit", choices=sorted(LIMITS), default="final",
+                        help="base: the outline at the floorplan's start, final: the last revision")
+    args = parser.parse_args()
+    limit = LIMITS[args.limit]
+
+    if not os.path.isfile(args.def_file):
+        fail(f"{args.def_file} does not exist")
+    with open(args.def_file) as stream:
+        text = stream.read()
+    macros, sites = read_lefs()
+
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, flags=re.M)
+    if not units:
+        fail("the DEF has no UNITS line")
+    dbu = float(units.group(1))
+
+    # core from the rows
+    rows = re.findall(r"^ROW\s+([^;]*);", text, flags=re.M)
+    if not rows:
+        fail("the DEF has no rows")
+    box = [float("inf"), float("inf"), float("-inf"), float("-inf")]
+    for row in rows:
+        match = re.fullmatch(r"\S+ (\S+) (-?\d+) (-?\d+) (N|S|FN|FS) DO (\d+) BY (\d+)(?: STEP (\d+) (\d+))?\s*", row)
+        if not match or match.group(1) not in sites:
+            fail(f"unparsed row: ROW {row}")
+        site, x, y, _, columns, lines, step_x, step_y = match.groups()
+        width, height = sites[site]["size"]
+        x = int(x) / dbu
+        y = int(y) / dbu
+        step_x = int(step_x or 0) / dbu
+        step_y = int(step_y or 0) / dbu
+        box[0] = min(box[0], x)
+        box[1] = min(box[1], y)
+        box[2] = max(box[2], x + (int(columns) - 1) * step_x + width)
+        box[3] = max(box[3], y + (int(lines) - 1) * step_y + height)
+    core_area = (box[2] - box[0]) * (box[3] - box[1])
+
+    # instances by LEF class
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, flags=re.S | re.M)
+    if not section:
+        fail("the DEF has no COMPONENTS section")
+    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
+    count = dict.fromkeys(area, 0)
+    for statement in section.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            fail(f"unparsed component: {statement.strip()[:80]}")
+        master = macros.get(words[2])
+        if master is None or master["size"] is None:
+            fail(f"{words[2]} has no LEF view with a size")
+        kind = {"BLOCK": "macros", "CORE SPACER": "fill", "CORE WELLTAP": "taps"}.get(master["class"], "cells")
+        area[kind] += master["size"][0] * master["size"][1]
+        count[kind] += 1
+    if sum(count.values()) != int(section.group(1)):
+        fail(f"the DEF announces {section.group(1)} components and lists {sum(count.values())}")
+
+    used = area["cells"] + area["taps"] + area["macros"]
+    utilization = 100.0 * used / core_area
+    print(f"{args.def_file}: core {box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um, {core_area:.1f} um2")
+    for kind, label in (("cells", "standard cells"), ("taps", "tap cells"), ("macros", "macros"), ("fill", "fill and decap, not counted")):
+        print(f"  {label}: {count[kind]}, {area[kind]:.1f} um2")
+    print(f"utilization {utilization:.2f}% (limit {limit:g}%, {args.limit})")
+    if utilization > limit:
+        fail(f"utilization {utilization:.2f}% is above {limit:g}%")
+    print("utilization: passed")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+if [ $# -ne 1 ]; then
+  echo "usage: $0 OUTPUT.v"
+  exit 2
+fi
+output=$1
+command -v yosys > /dev/null || { echo "FAIL yosys is not installed"; exit 1; }
+[ -n "${FLOW_HOME:-}" ] || { echo "FAIL FLOW_HOME is not set"; exit 1; }
+mkdir -p "$(dirname "$output")"
+
+# read_liberty skips the clock gates, whose function is a state table, so model/cells supplies them
+commands=""
+for group in AO INVBUF OA SEQ SIMPLE; do
+  for vt in LVT SLVT; do
+    library=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* 2> /dev/null | head -1)
+    [ -n "$library" ] || { echo "FAIL no SS Liberty file for $group $vt"; exit 1; }
+    commands="$commands read_liberty -ignore_miss_func $library;"
+  done
+done
+yosys -q -l "$output.log" -p "$commands write_verilog -noattr $output.raw"
+{
+  echo "// generated from the ASAP7 SS Liberty files by scripts/scan_shift/cells.sh, not edited by hand"
+  cat "$output.raw"
+} > "$output"
+rm "$output.raw"
+echo "$output: $(grep -c '^module' "$output") cell models"
