@@ -28,3 +28,10 @@ eqcheck-layout:
 	test -n "$(LAYOUT_NETLIST)"
 	mkdir -p $(EQCHECK_DIR)
 	tools/eqcheck.sh $(LAYOUT_NETLIST) none $(EQCHECK_DIR)/layout scan > $(EQCHECK_DIR)/layout.log 2>&1 || { tail -20 $(EQCHECK_DIR)/layout.log; exit 1; }
+
+# names for the rest of the project, which does not name the tools
+.PHONY: equivalence tool-check
+equivalence: eqcheck
+
+tool-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
