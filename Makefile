@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include tools/flow_tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 .PHONY: ci lint model-test bench mutants early signoff handoff
 
@@ -38,3 +39,56 @@ early: $(FLOW_RESULTS)/3_place.def
 # the whole sign-off of a routed layout
 signoff:
 	signoff run signoff/tdf.toml -j $(SIGNOFF_CORES)
+
+# own checks of the layout and the netlist, each with a case that must fail
+CHECKS_DIR := build/checks
+SLVT_NETLIST ?= build/synth/tdf.v
+UTILIZATION_DEF ?= $(FLOW_RESULTS)/3_place.def
+UTILIZATION_LIMIT ?= final
+OUTLINE_DEF ?= $(FLOW_RESULTS)/3_place.def
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+
+.PHONY: check-slvt check-slvt-case check-utilization check-utilization-case outline-dump outline-compare outline-compare-case scan-shift scan-shift-case
+
+check-slvt:
+	scripts/check_slvt.py $(SLVT_NETLIST)
+
+check-slvt-case:
+	mkdir -p $(CHECKS_DIR)
+	scripts/check_slvt.py tests/cases/slvt_over_limit.v > $(CHECKS_DIR)/slvt_case.log 2>&1; test $$? -eq 1
+	grep "FAIL SLVT share" $(CHECKS_DIR)/slvt_case.log
+
+check-utilization:
+	scripts/check_utilization.py --limit $(UTILIZATION_LIMIT) $(UTILIZATION_DEF)
+
+check-utilization-case:
+	mkdir -p $(CHECKS_DIR)
+	scripts/check_utilization.py tests/cases/utilization_over_limit.def > $(CHECKS_DIR)/utilization_case.log 2>&1; test $$? -eq 1
+	grep "FAIL utilization" $(CHECKS_DIR)/utilization_case.log
+
+outline-dump:
+	mkdir -p $(CHECKS_DIR)/outline
+	scripts/dump_outline.py $(OUTLINE_DEF) -o $(CHECKS_DIR)/outline/$(basename $(notdir $(OUTLINE_DEF))).txt
+
+outline-compare:
+	test -n "$(OUTLINE_OLD)" -a -n "$(OUTLINE_NEW)"
+	scripts/dump_outline.py --compare $(OUTLINE_OLD) $(OUTLINE_NEW)
+
+outline-compare-case:
+	mkdir -p $(CHECKS_DIR)/outline
+	sed -f tests/cases/outline_moved_pin.sed $(OUTLINE_DEF) > $(CHECKS_DIR)/outline/moved_pin.def
+	scripts/dump_outline.py --compare $(OUTLINE_DEF) $(CHECKS_DIR)/outline/moved_pin.def > $(CHECKS_DIR)/outline/moved_pin.log 2>&1; test $$? -eq 1
+	grep -q "^-pin hdr_data\[8\] M5 south" $(CHECKS_DIR)/outline/moved_pin.log
+	tail -1 $(CHECKS_DIR)/outline/moved_pin.log
+
+scan-shift:
+	scripts/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift > $(CHECKS_DIR)/scan_shift.log 2>&1 || { tail -40 $(CHECKS_DIR)/scan_shift.log; exit 1; }
+	grep "scan trace:\|scan shift" $(CHECKS_DIR)/scan_shift.log
+
+scan-shift-case:
+	mkdir -p $(CHECKS_DIR)/scan_shift_case
+	python3 tests/cases/scan_shift_bad_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift_case/bad_links.v
+	scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_case/bad_links.v $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift_case > $(CHECKS_DIR)/scan_shift_case.log 2>&1; test $$? -eq 1
+	test "$$(grep -c 'shift FAIL' $(CHECKS_DIR)/scan_shift_case.log)" -eq 3
+	grep "shift FAIL" $(CHECKS_DIR)/scan_shift_case.log

@@ -23,12 +23,20 @@ step() {
 
 step lint make lint
 step model make model-test
-step bench signoff run signoff/tdf.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+step bench signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+step reset-xcheck make reset-xcheck
+step reset-xcheck-case make reset-xcheck-case
 step synthesis make synth
-step equivalence make eqcheck
-step placement make place
+step slvt make check-slvt
+step slvt-case make check-slvt-case
+step equivalence make equivalence
+step placement make place place-def place-netlist
 step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-case
+step utilization make check-utilization
+step utilization-case make check-utilization-case
+step scan-shift make scan-shift
+step scan-shift-case make scan-shift-case
 step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 8
 
 echo "ci: $passed passed, $failed failed"
