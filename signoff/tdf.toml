@@ -55,6 +55,11 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "AHB-Lite signals that a slave without bursts, protection or locking has no use for"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers SEQ as NONSEQ and BUSY as IDLE, so only bit 1 of HTRANS is read"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
