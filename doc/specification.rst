@@ -361,6 +361,59 @@ has 14 lanes and 15 macros.
      - 50,776
      - 18
 
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - core clock period
+     - 1.2 GHz
+     - 833 ps
+   * - cycle budget of a stage
+     - 833 ps less 25 ps uncertainty, 5% derate, flop clock-to-output and setup
+     - about 680 ps
+   * - header input budget
+     - 833 ps less the 375 ps input delay
+     - 458 ps to the input register
+   * - verdict output budget
+     - 833 ps less the 335 ps output delay
+     - 498 ps from the verdict register
+   * - line rate
+     - 400 Gb/s over a minimum packet of 84 bytes on the wire
+     - 595 Mpps
+   * - FIFO bandwidth
+     - one write and one read every two cycles
+     - 600 Mpps each way
+   * - S1 slots at line rate, two passes
+     - 2 x 595 of 1,200 per microsecond
+     - 99.2% busy
+   * - south edge pins
+     - 1,024 + 64 + 1 + 1 + 1 + 64
+     - 1,155
+   * - south pin pitch
+     - about 374 um of core edge over 1,155 pins, on M5 and M7 alternately
+     - 0.32 um, so each layer carries a pin every 0.64 um, 13 M5 tracks of
+       0.048 um or 10 M7 tracks of 0.064 um
+   * - macro area
+     - 5 x 33.25 x 46.8 + 10 x 16.72 x 84 um
+     - 21,826 um2
+   * - SRAM inputs that may need hold buffers
+     - 5 x (6 + 256 + 2) + 10 x (8 + 128 + 2)
+     - 2,700
+   * - SRAM read data to the S7 compare
+     - 218 ps clock-to-output with a 10% derate for the typical-only view
+     - 240 ps of the cycle
+   * - configuration access wait
+     - 4 cycles before the hold, 10 for the loop to empty, 2 to the memory stage
+     - at most about 16 core cycles
+   * - static drop budget
+     - 3% of 0.63 V at the slow corner, 3% of 0.7 V at the typical one
+     - 19 mV and 21 mV per rail
+
 Floorplan
 ---------
 
