@@ -36,15 +36,28 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/tdf.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early -j $(SIGNOFF_CORES)
 
-# the whole sign-off of a routed layout
-signoff:
-	signoff run signoff/tdf.toml -j $(SIGNOFF_CORES)
+# the whole sign-off of the routed layout, rebuilt from the RTL, then the own checks on it
+ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
+ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
+
+.PHONY: routed-checks
+
+signoff: synth route-def route-netlist
+	signoff run signoff/tdf.toml -j $(SIGNOFF_CORES); status=$$?; $(MAKE) routed-checks || status=1; exit $$status
+
+routed-checks:
+	$(MAKE) check-slvt SLVT_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) check-utilization UTILIZATION_DEF=$(ROUTED_DEF)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) outline-dump OUTLINE_DEF=$(ROUTED_DEF)
 
 # own checks of the layout and the netlist, each with a case that must fail
 CHECKS_DIR := build/checks
 SLVT_NETLIST ?= build/synth/tdf.v
 UTILIZATION_DEF ?= $(FLOW_RESULTS)/3_place.def
-UTILIZATION_LIMIT ?= final
+UTILIZATION_LIMIT ?= base
+UTILIZATION_NETLIST ?= build/synth/tdf.v
 OUTLINE_DEF ?= $(FLOW_RESULTS)/3_place.def
 SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
@@ -60,7 +73,7 @@ check-slvt-case:
 	grep "FAIL SLVT share" $(CHECKS_DIR)/slvt_case.log
 
 check-utilization:
-	scripts/check_utilization.py --limit $(UTILIZATION_LIMIT) $(UTILIZATION_DEF)
+	scripts/check_utilization.py --limit $(UTILIZATION_LIMIT) --netlist $(UTILIZATION_NETLIST) $(UTILIZATION_DEF)
 
 check-utilization-case:
 	mkdir -p $(CHECKS_DIR)

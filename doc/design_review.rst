@@ -130,7 +130,7 @@ Cases 13 to 17 come from the second reading.
      - high
      - Both edges of ``core_rst_n`` are synchronized before any use. The second
        stage clears ``hdr_ready`` one cycle before the third resets the logic.
-     - core reset run; crossings check
+     - core reset run; crossings check on the placed netlist
    * - 15
      - After a fabric reset the slave can raise a new request while the core
        still finishes the abandoned one. With equal sequence bits the new
@@ -140,8 +140,9 @@ Cases 13 to 17 come from the second reading.
      - A flush handshake after each fabric reset, which the core answers only
        when idle with the request seen low. New core accesses wait for it. The
        sequence bit is dropped.
-     - fabric reset run: reset while the core waits for a free memory cycle,
-       then a transfer in the first cycle after it
+     - fabric reset run: a commit, a read and a counter read abandoned while
+       the core works on them, each followed by a transfer in the first cycle
+       after the reset
    * - 16
      - A burst that stops after one staged word leaves it staged, so a later
        in-order write of the same row commits three new words and one old one
@@ -149,8 +150,8 @@ Cases 13 to 17 come from the second reading.
      - high
      - Rows commit only on a write to ``COMMIT``, which needs all four words
        staged, and which clears the staging. Either reset clears it too.
-     - config run: partial row, then a full row and ``COMMIT``; ``COMMIT`` with a
-       word missing
+     - config run: word 3 left staged by a stopped burst, then the row written
+       in order, committed and read back; ``COMMIT`` with each word missing
    * - 17
      - A range test uses the mask as its upper bound, so a key word that holds
        two fields (source and destination port) cannot express a range on one

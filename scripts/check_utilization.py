@@ -5,7 +5,8 @@ import os
 import re
 import sys
 
-LIMITS = {"base": 44.0, "final": 48.0}
+# the base starts at 44%, which the grid of rows can only approach, and the final revision at most at 48%
+LIMITS = {"base": (43.5, 44.5), "final": (0.0, 48.0)}
 
 
 def fail(message):
@@ -39,6 +40,27 @@ def read_lefs():
     return macros, sites
 
 
+def netlist_area(path, macros):
+    if not os.path.isfile(path):
+        fail(f"{path} does not exist")
+    with open(path) as stream:
+        text = stream.read()
+    if len(re.findall(r"^\s*module\s", text, flags=re.M)) != 1:
+        fail(f"{path} must hold exactly one module")
+    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
+    count = dict.fromkeys(area, 0)
+    for master in re.findall(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(?:#\(.*?\)\s*)?\\?[^\s(]+\s*\(", text, flags=re.M):
+        if master in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        view = macros.get(master)
+        if view is None or view["size"] is None:
+            fail(f"{master} has no LEF view with a size")
+        kind = {"BLOCK": "macros", "CORE SPACER": "fill", "CORE WELLTAP": "taps"}.get(view["class"], "cells")
+        area[kind] += view["size"][0] * view["size"][1]
+        count[kind] += 1
+    return area, count
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Utilization of a DEF: standard cells (tap cells and ties included) and macros over the core, "
@@ -46,8 +68,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--limit", choices=sorted(LIMITS), default="final",
                         help="base: the outline at the floorplan's start, final: the last revision")
+    parser.add_argument("--netlist",
+                        help="take the cells from this synthesized netlist, as the flow's utilization setting counts them, "
+                        "and only the core from the DEF")
     args = parser.parse_args()
-    limit = LIMITS[args.limit]
+    low, high = LIMITS[args.limit]
 
     if not os.path.isfile(args.def_file):
         fail(f"{args.def_file} does not exist")
@@ -102,14 +127,16 @@ def main():
     if sum(count.values()) != int(section.group(1)):
         fail(f"the DEF announces {section.group(1)} components and lists {sum(count.values())}")
 
+    if args.netlist:
+        area, count = netlist_area(args.netlist, macros)
     used = area["cells"] + area["taps"] + area["macros"]
     utilization = 100.0 * used / core_area
     print(f"{args.def_file}: core {box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um, {core_area:.1f} um2")
     for kind, label in (("cells", "standard cells"), ("taps", "tap cells"), ("macros", "macros"), ("fill", "fill and decap, not counted")):
         print(f"  {label}: {count[kind]}, {area[kind]:.1f} um2")
-    print(f"utilization {utilization:.2f}% (limit {limit:g}%, {args.limit})")
-    if utilization > limit:
-        fail(f"utilization {utilization:.2f}% is above {limit:g}%")
+    print(f"utilization {utilization:.2f}% (from {low:g}% to {high:g}%, {args.limit})")
+    if not low <= utilization <= high:
+        fail(f"utilization {utilization:.2f}% is outside {low:g}% to {high:g}%")
     print("utilization: passed")
 
 
