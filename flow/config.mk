@@ -34,16 +34,35 @@ export MACRO_PLACEMENT_TCL = $(TDF_FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(TDF_FLOW_DIR)/check_macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export CHANNEL_MOUTH_DEPTH = 12
 export TAPCELL_TCL = $(TDF_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TDF_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TDF_FLOW_DIR)/check_floorplan_stage.tcl
 
 # placement
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(TDF_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TDF_FLOW_DIR)/check_place_stage.tcl
 
 # routing layers
+export FASTROUTE_TCL = $(TDF_FLOW_DIR)/fastroute.tcl
+export LOWER_LAYER_ADJUSTMENT = 0.15
+export UPPER_LAYER_ADJUSTMENT = 0.10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# clock tree
+export PRE_CTS_TCL = $(TDF_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TDF_FLOW_DIR)/cts_finish.tcl
+export CTS_ARGS = -max_skew 25
+export MACRO_CLOCK_LIFT = 1
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 8
+export SKIP_REPORT_METRICS = 1
+
+# detailed route, bounded so that a route that does not close still leaves a database
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 5 -droute_time_limit 3000 -verbose 1

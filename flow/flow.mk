@@ -6,7 +6,7 @@ export TDF_NETLIST ?= $(TDF_ROOT)/build/synth/tdf.v
 export TDF_SDC ?= $(TDF_ROOT)/build/synth/tdf.sdc
 
 FLOW_WORK ?= $(TDF_ROOT)/build/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tdf/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/tdf/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tdf/base
@@ -25,7 +25,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 
 FLOW_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
+# the clock tree hook reads the constraints again once the tree is built
+export TDF_LAYOUT_SDC = $(FLOW_RESULTS)/1_2_yosys.sdc
+
 .PHONY: flow-inputs floorplan place place-def place-netlist place-image place-report check-floorplan check-floorplan-case place-early clean-flow
+.PHONY: cts global-route route final gds route-def route-netlist route-report route-image
 
 # a new netlist or SDC restarts the flow from its first database
 $(FLOW_RESULTS)/1_2_yosys.v: $(TDF_NETLIST)
@@ -86,6 +90,35 @@ check-floorplan-case: $(FLOW_RESULTS)/3_place.def
 
 place-early: $(FLOW_RESULTS)/3_place.def
 	cd $(TDF_ROOT) && signoff run signoff/tdf.toml --early $<
+
+# each stage starts from the database of the one before
+cts: flow-inputs
+	$(ORFS) cts
+
+global-route: flow-inputs
+	$(ORFS) grt
+
+route: flow-inputs
+	$(ORFS) route
+
+final: flow-inputs
+	$(ORFS) finish
+
+gds: final
+
+route-def: final
+
+route-netlist: final
+
+route-image: $(FLOW_WORK)/tdf_route.png
+
+$(FLOW_WORK)/tdf_route.png: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_ENV) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init $(TDF_ROOT)/flow/layout_image.tcl
+
+route-report: final
+	$(ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report
+	grep -q "routed report complete" $(FLOW_LOGS)/6_route_report.log
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

@@ -142,7 +142,9 @@ set lane_height [$lane_master getHeight]
 set config_band [um 12]
 set macro_count [llength [concat {*}$groups]]
 # every macro is snapped up to a site, which the channels give back
-set channel [expr {($::core_ux - $::core_lx - $config_band - $macro_count * ($lane_width + $::site_width)) / [llength $groups]}]
+# macros set back to back keep a gap, since their M4 obstructions reach the edge
+set back_gap [expr {[um 1] / $::site_width * $::site_width}]
+set channel [expr {($::core_ux - $::core_lx - $config_band - $macro_count * ($lane_width + $::site_width) - [llength $groups] * $back_gap) / [llength $groups]}]
 set channel [expr {$channel / $::site_width * $::site_width}]
 if {$channel < [um 10]} {
   utl::error FLW 912 "north channels of [expr {double($channel) / $dbu}] um are too narrow"
@@ -152,11 +154,20 @@ utl::info FLW 913 "north channels [format %.2f [expr {double($channel) / $dbu}]]
 # a pair faces its pins into one channel, a single macro faces west
 set north_y [snap_y [expr {$::core_uy - $lane_height}] down]
 set x [expr {$::core_lx + $config_band}]
+set mouths {}
 foreach group $groups {
   if {[llength $group] == 2} {
-    set x [place_memory [lindex $group 0] [snap_x $x] $north_y MY]
-    set x [place_memory [lindex $group 1] [snap_x [expr {$x + $channel}]] $north_y R0]
-  } else {
-    set x [place_memory [lindex $group 0] [snap_x [expr {$x + $channel}]] $north_y R0]
+    set x [place_memory [lindex $group 0] [snap_x [expr {$x + $back_gap}]] $north_y MY]
   }
+  set channel_lx $x
+  set x [place_memory [lindex $group end] [snap_x [expr {$x + $channel}]] $north_y R0]
+  lappend mouths [list $channel_lx [expr {$x - $lane_width}]]
+}
+
+# every lane channel opens south into the core, where its wires turn, so global placement keeps cells out and the taps stay
+set mouth_depth [um $::env(CHANNEL_MOUTH_DEPTH)]
+foreach mouth $mouths {
+  lassign $mouth lx ux
+  create_blockage -region [list [expr {double($lx) / $dbu}] [expr {double($north_y - $mouth_depth) / $dbu}] \
+    [expr {double($ux) / $dbu}] [expr {double(min($north_y + $mouth_depth, $::core_uy)) / $dbu}]] -soft
 }
