@@ -4,10 +4,14 @@ place-01,d8ca98b,detailed placement,-48.4,-1074,-8.0,2161,,,46.9,16 lanes; 378.0
 synth-02,523398f,synthesis,-42.8,-2808,,,,28639,,14 lanes; 48557 cells flat; SLVT 4.7%; wire load by fanout before repair; equivalence proved
 bench-01,523398f,bench coverage mutants,,,,,,,,12 runs pass; 600 and 599.9 Mpps; latency 10 and 20; lines 100%; branches 99.0%; mutants 90% and 95% control with 4 survivors
 checks-01,523398f,placed netlist checks,,,,,,,,gatesim 24 of 24 on synthesized and placed netlists; crossings 8 of 8; structure found ahb_htrans[0] unread (listed since)
-cts-01,fedb555,clock tree,-102.7,-9510.5,-97.1,,,,49.4,16 macros; memory clocks hung on new buffers; hold repair stopped at its buffer limit
-route-01,fedb555,global route,,,,4312,,,50,density 0.35; channel mouths open; adjustment 0.25
-route-02,fedb555,global route,,,,20,,,50,density 0.35; channel mouths blocked; M4-M7 adjustment 0.10
-route-03,fedb555,sign-off slack electrical,46.2,0,-2.0,100,3,10366,49,density 0.45; hold margin 4; M4 spacing between back-to-back macros
-route-04,fedb555,final,40.9,0,1.4,100,0,,49,1 um gap between back-to-back macros; flow figures on extracted wires
-route-05,fedb555,final,29.1,0,4.1,4,0,10333,49,density 0.40; hold margin 8; M2-M3 adjustment 0.15; flow figures on extracted wires
+cts-01,a04734d,clock tree,-102.7,-9510.5,-97.1,,,,49.4,16 macros; memory clocks hung on new buffers; hold repair stopped at its buffer limit
+route-01,a04734d,global route,,,,4312,,,50,density 0.35; channel mouths open; adjustment 0.25
+route-02,a04734d,global route,,,,20,,,50,density 0.35; channel mouths blocked; M4-M7 adjustment 0.10
+route-03,a04734d,sign-off slack electrical,46.2,0,-2.0,100,3,10366,49,density 0.45; hold margin 4; M4 spacing between back-to-back macros
+route-04,a04734d,final,40.9,0,1.4,100,0,,49,1 um gap between back-to-back macros; flow figures on extracted wires
+route-05,a04734d,final,29.1,0,4.1,4,0,10333,49,density 0.40; hold margin 8; M2-M3 adjustment 0.15; flow figures on extracted wires
 bench-02,884c9f9,bench mutants,,,,,,,,mutants 30 of 30 and 20 of 20 control caught; bench 16 of 16
+route-06,a04734d,sign-off slack electrical,36.8,0,1.3,4,0,10333,49,run 3 at sign-off; hold 1.3 ps at FF and 9.0 at TT; setup 36.8 at SS
+checks-02,a420e16,routed netlist own checks,,,,,,,,run route-05 layout: SLVT 10.7% of 73978 cells; start utilization 44.05%; scan shift 16 of 16 chains; four-state reset passed; outline dumped
+route-07,a04734d,sign-off placement macros routing,,,,4,0,10333,49,run 3; no router marker; no open or short; wire 1.24e6 um
+route-08,a04734d,sign-off clocks,,,,,,,,run 3; port registers within 28.6 ps of the mean; skew 46.6 ps; clock slew 35.3 ps; latency 349 ps at SS
