@@ -418,9 +418,15 @@ Floorplan
 ---------
 
 The macros are 21,826 um2 (5 x 33.25 x 46.8 um and 10 x 16.72 x 84 um). The
-outline is a rectangle of about 2:1 with the long edge south, fixed at the base
-RTL freeze from the measured area at 44% utilization (standard cells and macros
-over the core).
+outline is a rectangle of 2:1 with the long edge south, fixed at the base RTL
+freeze from the measured area at 44% utilization, counted as standard cells and
+macros over the core as the flow's utilization setting counts them. The
+synthesized netlist (run ``synth-02``) holds 7,292 um2 of standard cells by
+their LEF sizes, so the core is (7,292 + 21,826) / 0.44 = 66,177 um2, or
+363.8 x 181.9 um at 2:1. On the row grid it is 363.8 x 181.7 um, and with a
+margin of 2.16 um for the rings the die is 368.1 x 186.2 um. Scan flops, taps,
+the clock trees and hold buffers then raise the cell area to 10,333 um2 after
+routing.
 
 The FIFO macros stand in a row above the input register, each under the pins of
 its 256 bits, with their pins facing west into a channel that holds its write
@@ -436,6 +442,14 @@ The south edge carries 1,155 pins on M5 and M7, in byte order from the west
 corner: ``hdr_data`` bytes 0 to 127, ``hdr_desc``, ``hdr_valid``, ``hdr_ready``,
 ``verdict_valid`` and ``verdict_data``. The west edge carries the AHB-Lite,
 clock, reset and scan pins on M4 and M6. The north and east edges carry none.
+
+The north macros stand 1 um apart, because back-to-back macros broke the M4
+spacing rule between their pins. A soft placement blockage of 12 um at the
+mouth of each north channel keeps placement from filling the channel entries,
+which had overflowed global routing, and the placement density is 0.40. The
+memories stay on the register clock tree, and the leaf buffer of each memory is
+raised one level, which clocks it about one buffer early and eases the hold of
+its inputs.
 
 The grid has followpins on M1 and M2, straps on M5 and M6, and a mesh on M8 and
 M9 that carries the block's supply pins. Signals route on M2 to M7. The static
