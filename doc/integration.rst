@@ -3,9 +3,12 @@ Kava-TDF integration notes
 
 The chip carries eight ``tdf`` blocks, one for each 400GbE port. Each is a
 hard macro with its own header, verdict and AHB-Lite ports, and shares only the
-clocks, resets, supplies and scan control with its neighbors. The block is
-delivered as GDS, LEF, Liberty for the slow, typical and fast corners, the
-routed netlist, SPEF and the SDC of each mode, built by ``make handoff``.
+clocks, resets, supplies and scan control with its neighbors. ``make handoff``
+writes the block's views to ``build/handoff``: GDS, LEF, Liberty for the slow
+and fast corners, the routed netlist, SPEF and the SDC of each mode. The timing
+views are written without the ports' driving cells, so that the chip's own
+drivers are not counted twice. Paths through the SRAM macros rest on their
+typical-only views with a 10% derate, so those figures are estimates.
 
 Clocks
 ------

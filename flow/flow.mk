@@ -122,3 +122,25 @@ route-report: final
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# hand-off views; each corner's timing view is written in a session of its own, since a session
+# with both corners loaded gives the fast view the slow clock-to-output
+HANDOFF = $(TDF_ROOT)/build/handoff
+
+.PHONY: handoff
+
+# the views come from a copy of the final stage whose constraints drop the driving cells, which name the slow
+# library and would count a port driver into every arc
+handoff: final
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/7_views.spef
+	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc
+	$(ORFS) CORNERS=slow ABSTRACT_SOURCE=7_views do-generate_abstract
+	$(ORFS) CORNERS=fast ABSTRACT_SOURCE=7_views do-generate_abstract
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/tdf.gds
+	cp $(FLOW_RESULTS)/tdf.lef $(HANDOFF)/tdf.lef
+	cp $(FLOW_RESULTS)/tdf_slow.lib $(FLOW_RESULTS)/tdf_fast.lib $(HANDOFF)/
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tdf.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tdf.spef
+	cp $(TDF_ROOT)/constraints/*.sdc $(HANDOFF)/
