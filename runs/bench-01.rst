@@ -48,3 +48,9 @@ Four mutants survived, and each needs a better test:
 The first three are header shapes at one offset each that the random and
 directed traffic never put in an inner front. The fourth needs the FIFO to be
 full and read in the same cycle with ``hdr_ready`` observed at that moment.
+
+Run ``bench-02`` repeated the mutant draw after directed cases were added to
+the tunnels run (a VXLAN header cut at L4 offset 42, IPv4 with IHL 14 cut near
+its end, GTP-U with two extension headers ending at byte 114) and after the
+``hdr_ready`` check was made exact. It caught all 50 mutants, 30 of 30 over all
+modules and 20 of 20 in control logic.
