@@ -16,3 +16,4 @@ checks-02,a420e16,routed netlist own checks,,,,,,,,run route-05 layout: SLVT 10.
 route-07,a04734d,sign-off placement macros routing,,,,4,0,10333,49,run 3; no router marker; no open or short; wire 1.24e6 um
 route-08,a04734d,sign-off clocks,,,,,,,,run 3; port registers within 28.6 ps of the mean; skew 46.6 ps; clock slew 35.3 ps; latency 349 ps at SS
 eq-01,a04734d,routed netlist equivalence,,,,,,,,run route-05 netlist with scan chains proved equal to the RTL in functional mode (scan_en and scan_mode 0)
+signoff-01,a04734d,whole sign-off,36.8,0,1.3,4,16461,10333,49,27 checks pass; drc fails in the grid vias (M7.W.2 17; V6.S 16444); record had no row; IR 1.23% and 1.21%; 146 mW
