@@ -451,7 +451,10 @@ memories stay on the register clock tree, and the leaf buffer of each memory is
 raised one level, which clocks it about one buffer early and eases the hold of
 its inputs.
 
-The grid has followpins on M1 and M2, straps on M5 and M6, and a mesh on M8 and
-M9 that carries the block's supply pins. Signals route on M2 to M7. The static
+The grid has followpins on M1 and M2, straps on M5 and M6, M7 straps of
+0.544 um at a 21.6 um pitch, and a mesh on M8 and M9 that carries the block's
+supply pins. The M7 straps join the M6 straps to the M8 mesh where they cross,
+because M6 and M8 both run east to west and vias stacked along their overlap
+break the M7 width and V6 spacing rules. Signals route on M2 to M7. The static
 drop limit of 3% per rail is taken with 3 mW for each fakeram_256x128 and 2 mW
 for each fakeram7_64x256, fed at the M9 pins.
