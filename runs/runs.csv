@@ -20,3 +20,4 @@ signoff-01,a04734d,whole sign-off,36.8,0,1.3,4,16461,10333,49,27 checks pass; dr
 route-09,0635e2f,final,37.8,0,0.4,,0,,49,M7 straps join M6 to the M8 mesh; V6 and V7 at 0.34 by 0.08 um; flow figures on extracted wires
 checks-03,0635e2f,routed netlist own checks,,,,,,,,run route-09 layout: SLVT 18.4% of 74081 cells; start utilization 44.05%; scan shift 16 of 16; four-state reset passed; outline dumped
 eq-02,0635e2f,routed netlist equivalence,,,,,,,,run route-09 netlist with scan chains proved equal to the RTL in functional mode (scan_en and scan_mode 0)
+signoff-02,0635e2f,whole sign-off,41.5,0,2.2,4,0,10333,49,SIGNOFF PASS; 28 checks; IR 1.40% and 1.42%; 146 mW; recorded in runs/signoff.csv
