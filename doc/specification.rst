@@ -417,14 +417,24 @@ Sizes and margins
 Floorplan
 ---------
 
+The base RTL is frozen at commit 39864a9. A later change to the base RTL, or to
+the model or testbench for it, needs a reason from a report, a review or a
+failing test, which its commit message and the run records name. The final
+revision's changes stand apart, as patches applied to a copy (see Final
+revision).
+
 The macros are 21,826 um2 (5 x 33.25 x 46.8 um and 10 x 16.72 x 84 um). The
 outline is a rectangle of 2:1 with the long edge south, fixed at the base RTL
 freeze from the measured area at 44% utilization, counted as standard cells and
 macros over the core as the flow's utilization setting counts them. The
 synthesized netlist (run ``synth-02``) holds 7,292 um2 of standard cells by
 their LEF sizes, so the core is (7,292 + 21,826) / 0.44 = 66,177 um2, or
-363.8 x 181.9 um at 2:1. On the row grid it is 363.8 x 181.7 um, and with a
-margin of 2.16 um for the rings the die is 368.1 x 186.2 um. Scan flops, taps,
+363.8 x 181.9 um at 2:1. On the row grid of 0.054 x 0.27 um it is 6,737 sites
+by 673 rows, 363.798 x 181.71 um, and with a margin of 2.16 um for the rings the
+die is 368.123 x 186.222 um (68,552 um2). The flow sets these as a fixed die
+and core area, (0, 0) to (368.123, 186.222) and (2.16, 2.16) to
+(365.958, 183.87), so that the final revision, whose netlist is larger, keeps
+them. Scan flops, taps,
 the clock trees and hold buffers then raise the cell area to 10,333 um2 after
 routing.
 
@@ -458,3 +468,37 @@ because M6 and M8 both run east to west and vias stacked along their overlap
 break the M7 width and V6 spacing rules. Signals route on M2 to M7. The static
 drop limit of 3% per rail is taken with 3 mW for each fakeram_256x128 and 2 mW
 for each fakeram7_64x256, fed at the M9 pins.
+
+Final revision
+--------------
+
+The final revision adds the range operator (code 3) to the lanes and reads 2 in
+the revision field of ``ID``. Nothing else changes: the key, the terms, the
+verdict, the configuration map, the ports, the outline and the pins are those
+of the base revision. Both revisions are built from one RTL tree. The final
+revision is the base RTL with the changes of ``eco/``, which the build applies
+to a copy, so the base still rebuilds exactly as it was signed off.
+
+Each lane compares its selected word with its value and its mask as two
+unsigned 32-bit magnitudes, in parallel with the masked compare, and the
+operator picks one of the three results ahead of the S7 register. The
+operator, value and mask are read from the lane memories in the same cycle as
+for the other operators, so a range lane has the same latency and the same S7
+to S9 path. The S8 term logic and the S9 verdict register are unchanged, and
+the verdict output budget of 498 ps from the S9 register is not touched.
+
+The S7 path starts at the read data of the lane memories (240 ps of the cycle
+with the derate of the typical-only view), passes the 24:1 word select, which
+the control memory steers, and ends at the compare. The two magnitude
+comparators are about as deep as the 32-bit equality reduce plus two levels,
+and the word select feeds them as it feeds the equality compare. One more
+stage after the loop is kept as the fallback if S7 misses, since the latency
+limits of 13 and 25 cycles leave 3 and 5 cycles. Every pass would then take one
+more cycle to its verdict, and the verdict order would stay the order of the
+last passes.
+
+A rewrite of a lane's operator and its bounds spans two rows (the lane control
+memory and a value memory), each committed alone. A slice whose last pass
+reads the profile between the two commits sees one row new and one row old. To
+change a profile in use, software writes the new rules to a free profile and
+then points the traffic at it, as for the base operators.

@@ -22,13 +22,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export LAYER_PARASITICS_FILE = $(TDF_FLOW_DIR)/layer_rc.tcl
 
-# outline
-export CORE_UTILIZATION = 44
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 2.16
+# outline, fixed at the base RTL freeze; the final revision takes outline, rows, tracks, pins and macro places
+# from the base floorplan database
+ifeq ($(FLOW_VARIANT),final)
+export FLOORPLAN_DEF = $(TDF_FLOORPLAN_DEF)
+else
+export DIE_AREA = 0 0 368.123 186.222
+export CORE_AREA = 2.16 2.16 365.958 183.87
+export FOOTPRINT_TCL = $(TDF_FLOW_DIR)/pin_placement.tcl
+endif
 
 # floorplan
-export FOOTPRINT_TCL = $(TDF_FLOW_DIR)/pin_placement.tcl
 export POST_FLOORPLAN_TCL = $(TDF_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TDF_FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(TDF_FLOW_DIR)/check_macros.tcl

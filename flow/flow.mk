@@ -7,9 +7,10 @@ export TDF_SDC ?= $(TDF_ROOT)/build/synth/tdf.sdc
 
 FLOW_WORK ?= $(TDF_ROOT)/build/flow
 FLOW_CORES ?= 8
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tdf/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/tdf/base
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tdf/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tdf/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/tdf/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tdf/$(FLOW_VARIANT)
 OPENROAD ?= openroad
 
 # scan twins must stay usable for sizing, and DFFHQx4 has none
@@ -18,6 +19,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TDF_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v \
@@ -144,3 +146,36 @@ handoff: final
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tdf.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tdf.spef
 	cp $(TDF_ROOT)/constraints/*.sdc $(HANDOFF)/
+
+# the base floorplan database, which the final revision starts from
+BASE_RESULTS = $(TDF_ROOT)/build/flow/results/asap7/tdf/base
+BASE_FLOORPLAN_DEF = $(BASE_RESULTS)/2_floorplan.def
+
+.PHONY: floorplan-def
+
+floorplan-def: $(BASE_FLOORPLAN_DEF)
+
+$(BASE_FLOORPLAN_DEF): $(BASE_RESULTS)/2_floorplan.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(TDF_ROOT)/flow/write_def.tcl
+
+$(BASE_RESULTS)/2_floorplan.odb:
+	$(MAKE) -C $(TDF_ROOT) floorplan FLOW_WORK=$(TDF_ROOT)/build/flow FLOW_VARIANT=base
+
+# the final revision's layout: its own netlist in the base outline, pins and macro places
+FINAL_START_DEF = $(TDF_ROOT)/build/final/floorplan_start.def
+
+$(FINAL_START_DEF): $(BASE_FLOORPLAN_DEF) $(TDF_ROOT)/scripts/floorplan_def.py
+	mkdir -p $(@D)
+	$(TDF_ROOT)/scripts/floorplan_def.py $< --macro fakeram7_64x256 --macro fakeram_256x128 -o $@
+
+FINAL_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefile \
+	FLOW_WORK=$(TDF_ROOT)/build/final/flow FLOW_VARIANT=final \
+	TDF_NETLIST=$(TDF_ROOT)/build/final/synth/tdf.v TDF_SDC=$(TDF_ROOT)/build/final/synth/tdf.sdc \
+	TDF_FLOORPLAN_DEF=$(FINAL_START_DEF)
+
+FINAL_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report handoff
+
+.PHONY: $(addprefix final-,$(FINAL_TARGETS))
+
+$(addprefix final-,$(FINAL_TARGETS)): $(FINAL_START_DEF)
+	$(FINAL_FLOW) $(patsubst final-%,%,$@)

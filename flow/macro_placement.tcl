@@ -48,10 +48,20 @@ proc macros_of {master_name} {
   return [lsort -dictionary $found]
 }
 
+# a floorplan read from the base database places the macros already, and they must stand where this script puts them
 proc place_memory {name x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -orientation $orient -exact
+  set inst [[ord::get_db_block] findInst $name]
+  if {[$inst isFixed]} {
+    set placed_x [[$inst getBBox] xMin]
+    set placed_y [[$inst getBBox] yMin]
+    if {$placed_x != $x || $placed_y != $y || [$inst getOrient] != $orient} {
+      utl::error FLW 915 "$name is fixed at $placed_x $placed_y [$inst getOrient], not at $x $y $orient"
+    }
+  } else {
+    place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -orientation $orient -exact
+  }
   utl::info FLW 910 [format "%-50s %-3s %9.3f %9.3f" $name $orient [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   return [[[[ord::get_db_block] findInst $name] getBBox] xMax]
 }
