@@ -150,11 +150,47 @@ traffic:
      - 543
      - 570
 
-Random mixes stay below line rate at any practical depth, because both the S1
-slot and the FIFO read slot are 99% loaded at 595 Mpps, and a read slot lost
-while the queue is full is not regained. Six entries would give 590 Mpps. The
-block therefore meets line rate for two passes a packet and for repeating
-mixes that average two, and the FIFO absorbs random bursts.
+Random mixes stay below line rate at any practical depth, although they average
+two passes. At 600 Mpps and two passes a slice, S1 is busy in every cycle and
+the FIFO reads in every odd cycle, and neither has a spare slot in which to make
+up one that was lost. The head queue is the only store between the two. S1
+takes the head in every cycle that no returning pass claims, while the reads
+refill the queue by at most one slice every other cycle. A run of one-pass
+slices takes the head in every cycle, so the queue of three is empty within
+about six cycles, and S1 then finds no slice in every other cycle. A run of
+three-pass slices leaves two cycles in three to the returning passes, and the
+queue fills and the reads of the odd cycles are skipped. Idle S1 cycles and
+skipped reads are never regained. The rate in Mpps is therefore 1,200 less the
+idle S1 slots per microsecond, divided by the mean passes, and it is also 600
+less the skipped reads per microsecond. A deeper queue stores more slices
+through a run of long packets, but the surplus of reads over head takes is a
+random walk without drift, and the loss falls only slowly with depth. Six
+entries would give 590 Mpps.
+
+The mixed bench run draws one, two or three passes with equal probability from
+a fixed seed, offers them at the full port rate and counts verdicts over 10,000
+cycles. The slices of its window average 2.025 passes, which alone would limit
+the rate to 593 Mpps. The slot model, fed the same draws over the same window,
+leaves 56 S1 slots idle and skips 35 reads per microsecond, which gives
+(1,200 - 56) / 2.025 = 600 - 35 = 565 Mpps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Random 1, 2 or 3, three entries
+     - Cycles
+     - Mpps
+   * - slot model, draws of the mixed bench run
+     - 10,000
+     - 565.1
+   * - the mixed bench run
+     - 10,000
+     - 565.0
+
+The block therefore meets line rate for two passes a packet and for repeating
+mixes that average two. A random mix at the line rate of 595 Mpps fills the
+FIFO at about 30 Mpps, and its 64 slices absorb about 2 us of such traffic
+before ``hdr_ready`` falls.
 
 ``hdr_ready`` is registered. It is high in a cycle when the input register is
 empty or will move its slice at the end of that cycle, low in the cycle after a
