@@ -3,7 +3,7 @@ EQCHECK_DIR := build/eqcheck
 RTL_FILES := $(wildcard rtl/*.sv)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-units eqcheck eqcheck-layout
+.PHONY: synth synth-units synth-final eqcheck eqcheck-layout eqcheck-final
 
 # synthesis
 synth: $(SYNTH_DIR)/tdf.v
@@ -11,6 +11,15 @@ synth: $(SYNTH_DIR)/tdf.v
 $(SYNTH_DIR)/tdf.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/netlist.run.json tools/synth.tcl $(SYNTH_DIR) netlist > $(SYNTH_DIR)/netlist.log 2>&1 || { tail -20 $(SYNTH_DIR)/netlist.log; exit 1; }
+
+# the final revision, synthesized from its patched copy of the sources
+FINAL_SYNTH_DIR := build/final/synth
+
+synth-final: $(FINAL_SYNTH_DIR)/tdf.v
+
+$(FINAL_SYNTH_DIR)/tdf.v: tools/synth.tcl build/final/design.json
+	mkdir -p $(FINAL_SYNTH_DIR)
+	cd build/final/src && gatesyn --run-record $(abspath $(FINAL_SYNTH_DIR))/netlist.run.json $(abspath tools/synth.tcl) $(abspath $(FINAL_SYNTH_DIR)) netlist > $(abspath $(FINAL_SYNTH_DIR))/netlist.log 2>&1 || { tail -20 $(abspath $(FINAL_SYNTH_DIR))/netlist.log; exit 1; }
 
 synth-units: $(SYNTH_DIR)/units.cells.txt
 
@@ -22,6 +31,10 @@ $(SYNTH_DIR)/units.cells.txt: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 eqcheck: $(SYNTH_DIR)/tdf.v
 	mkdir -p $(EQCHECK_DIR)
 	tools/eqcheck.sh $(SYNTH_DIR)/tdf.v $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth > $(EQCHECK_DIR)/synth.log 2>&1 || { tail -20 $(EQCHECK_DIR)/synth.log; exit 1; }
+
+eqcheck-final: $(FINAL_SYNTH_DIR)/tdf.v
+	mkdir -p $(EQCHECK_DIR)
+	cd build/final/src && $(abspath tools/eqcheck.sh) $(abspath $(FINAL_SYNTH_DIR))/tdf.v $(abspath $(FINAL_SYNTH_DIR))/stages $(abspath $(EQCHECK_DIR))/final > $(abspath $(EQCHECK_DIR))/final.log 2>&1 || { tail -20 $(abspath $(EQCHECK_DIR))/final.log; exit 1; }
 
 # equivalence of a netlist that the layout wrote, with its scan chains stitched
 eqcheck-layout:
