@@ -11,7 +11,7 @@ include tools/flow_tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: ci lint model-test bench mutants early signoff handoff
+.PHONY: ci lint model-test bench mutants early signoff handoff final-sources
 
 # checks that every landing runs
 ci:
@@ -25,6 +25,21 @@ model-test:
 	verilator --binary --timing -j 4 --top-module tdf_model_test -Mdir build/model/obj -o tdf_model_test model/tdf_model_pkg.sv model/tdf_model_test.sv > build/model/build.log 2>&1 || { tail -20 build/model/build.log; exit 1; }
 	build/model/obj/tdf_model_test +verilator+quiet | tee build/model/run.log
 	grep -q "^[0-9]* passed, 0 failed" build/model/run.log
+
+# the final revision's sources: the base RTL, testbench and model with the changes of eco/
+FINAL_DIR := build/final
+FINAL_SOURCES := $(FINAL_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+final-sources: $(FINAL_DIR)/design.json
+
+$(FINAL_DIR)/design.json: $(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv model/*.sv constraints/*.sdc) design.json scripts/final_design.py
+	rm -rf $(FINAL_SOURCES)
+	mkdir -p $(FINAL_SOURCES)
+	cp -r rtl tb model constraints $(FINAL_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FINAL_SOURCES) < $$patch || exit 1; done
+	scripts/final_design.py design.json $(FINAL_SOURCES) > $@.tmp
+	mv $@.tmp $@
 
 # testbench and mutants through the sign-off command
 bench:
@@ -42,8 +57,28 @@ ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 .PHONY: routed-checks
 
-signoff: synth route-def route-netlist
-	signoff run signoff/tdf.toml -j $(SIGNOFF_CORES); status=$$?; $(MAKE) routed-checks || status=1; exit $$status
+# both revisions are rebuilt to GDS and signed off side by side; SIGNOFF_ARGS takes --record or --release
+SIGNOFF_ARGS ?=
+FINAL_RESULTS = build/final/flow/results/asap7/tdf/final
+FINAL_ROUTED_DEF = $(FINAL_RESULTS)/6_final.def
+FINAL_ROUTED_NETLIST = $(FINAL_RESULTS)/6_final.v
+
+.PHONY: layouts final-routed-checks revision-compare
+
+layouts: synth route-def route-netlist final-sources synth-final final-route-def final-route-netlist
+
+signoff: layouts
+	status=0; \
+	signoff run signoff/tdf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-tdf.log 2>&1 & base=$$!; \
+	sleep 60; \
+	signoff run signoff/tdf-final.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-tdf-final.log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	tail -1 build/signoff-tdf.log build/signoff-tdf-final.log; \
+	$(MAKE) routed-checks || status=1; \
+	$(MAKE) final-routed-checks || status=1; \
+	$(MAKE) revision-compare || status=1; \
+	exit $$status
 
 routed-checks:
 	$(MAKE) check-slvt SLVT_NETLIST=$(ROUTED_NETLIST)
@@ -51,6 +86,18 @@ routed-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) outline-dump OUTLINE_DEF=$(ROUTED_DEF)
+
+final-routed-checks:
+	$(MAKE) check-slvt SLVT_NETLIST=$(FINAL_ROUTED_NETLIST)
+	$(MAKE) check-utilization UTILIZATION_DEF=$(FINAL_ROUTED_DEF) UTILIZATION_LIMIT=final UTILIZATION_NETLIST=build/final/synth/tdf.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_ROUTED_NETLIST) SCAN_CHAINS=$(FINAL_RESULTS)/scan_chains.txt CHECKS_DIR=build/final/checks
+	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(FINAL_ROUTED_NETLIST) XCHECK_DIR=build/final/checks/xcheck
+	$(MAKE) outline-dump OUTLINE_DEF=$(FINAL_ROUTED_DEF) CHECKS_DIR=build/final/checks
+
+# die, core and every signal pin of the two routed revisions
+revision-compare:
+	mkdir -p $(CHECKS_DIR)
+	scripts/dump_outline.py --compare $(ROUTED_DEF) $(FINAL_ROUTED_DEF) > $(CHECKS_DIR)/revision_compare.txt 2>&1; status=$$?; tail -3 $(CHECKS_DIR)/revision_compare.txt; exit $$status
 
 # own checks of the layout and the netlist, each with a case that must fail
 CHECKS_DIR := build/checks

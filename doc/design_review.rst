@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan, and again by a second reading of both. Each
 finding below is a failing case that was worked through the plan. The plan was
 changed where the case held, and each change has a test or run that covers it.
-Cases 13 to 17 come from the second reading.
+Cases 13 to 17 come from the second reading, and cases 18 to 25 from a review
+of the final revision's specification before its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,69 @@ Cases 13 to 17 come from the second reading.
      - Every numeric field has its own zero-extended key word, fixed before the
        base RTL.
      - model self-test: destination port 1000 to 2000 with any source port
+   * - 18
+     - The S7 path of the base starts at the lane control memory's read data
+       (240 ps), decodes the select and ends at the equality reduce with 3.4 ps
+       in synthesis and 12.3 ps at global route. Two magnitude comparators
+       add about two gate levels there and miss.
+     - high
+     - The final revision reads the control memory from S4 and registers the
+       select and operator of each lane in S6, so the S7 path no longer waits
+       for a memory. The latency is unchanged.
+     - final synthesis (S7 at 22.6 ps, run ``synth-03``) and the final
+       revision's sign-off slack at SS
+   * - 19
+     - The fallback of one more stage after the loop would break the latency
+       rule of 5n + 5 cycles that the interface states and the latency run
+       checks, and would move the term memories' read, whose configuration
+       grant is timed to S6.
+     - medium
+     - Not taken, since case 18 keeps the latency.
+     - latency run on both revisions
+   * - 20
+     - The random profiles give a range lane a mask that never equals a key
+       word, so a compare with < in place of <= at the upper bound, or a
+       signed compare, goes unseen, and the testbench checks the base
+       revision's ID and model alone.
+     - medium
+     - The testbench takes the revision from a constant that the final
+       revision's patch changes, and tests directed bounds on code-3 lanes:
+       at each bound, one outside each, 0 and 0xFFFFFFFF, lower above upper,
+       equal bounds, and a word with its top bit set.
+     - config run on both revisions
+   * - 21
+     - A profile rewritten in place while traffic uses it passes slices under
+       a rule that is neither the old nor the new one (new bounds under the old
+       masked compare matched one source address in 64).
+     - low
+     - The specification and the integration notes give the order: lane off,
+       value row, new operator, or a move to a free profile.
+     - none: software order, the rows stay atomic as in the config run
+   * - 22
+     - The statement that every numeric field has its own key word is false
+       for the addresses and the status word, and a range that includes 0
+       also passes slices without the header.
+     - low
+     - The interface limits it to header fields of 32 bits or less and names
+       both cases.
+     - none: text
+   * - 23
+     - Base software that parked a lane with control byte 0xFF (code 3, read
+       as off) sees that lane become a range on the final revision.
+     - low
+     - The interface says the base reads code 3 as off and the final as a
+       range, and the integration notes warn against code 3 on the base.
+     - config run on both revisions: code-3 lanes checked against the model
+   * - 24
+     - The model's self-test checks the ID of a 16-lane block with range
+       predicates, not the 14 lanes that the block has.
+     - low
+     - The self-test builds its range model with 14 lanes.
+     - model self-test
+   * - 25
+     - The specification did not say whether the final revision is laid out
+       anew or patched into the routed base.
+     - medium
+     - It is synthesized again and laid out from the base floorplan database,
+       with the outline, pins and macro places read from it.
+     - final sign-off frozen check and the comparison of both routed layouts

@@ -96,3 +96,26 @@ order, then ``COMMIT`` is written, and its OKAY response means that every
 slice taken from then on uses the new row. A profile is changed safely by
 writing its terms last, with a term disabled while the lanes it uses are
 rewritten.
+
+Revisions
+---------
+
+Two revisions of the block are delivered in the same outline, with the same
+pins on the same layers in the same order. The base revision reads 1 in the
+revision field of ``ID`` and the final revision 2. The final revision adds
+the range operator, code 3 of a lane, which passes a key word that lies
+between the lane's value and mask, both included, unsigned. The base revision
+reads code 3 as off, so software that must run on both never writes code 3 on
+the base revision. A lane that base software parked with code 3 becomes a
+range test on the final revision.
+
+On the final revision a lane that changes between a masked compare and a range
+test while traffic uses its profile is rewritten in three commits: the control
+row with the lane off, the value row, then the control row with the new
+operator. The final revision also waits for S4 to be empty before it grants a
+configuration access to the lanes, which lengthens the wait for a lane memory
+by at most one cycle under load.
+
+The comparison of the two routed layouts, die, core and every signal pin with
+its layer, shape, edge and order, is written by ``make revision-compare`` and
+kept in the run records.

@@ -292,9 +292,13 @@ passes and is too deep.
 Key
 ---
 
-The key has 24 words of 32 bits, built from the final front. Every numeric
-field has its own word, zero-extended, so that a range test on it needs no
-mask. A field of a header that the parse did not recognize reads as 0.
+The key has 24 words of 32 bits, built from the final front. Every header
+field of 32 bits or less has its own word, zero-extended, so that a range test
+on it needs no mask. The MAC and IPv6 addresses span several words and the
+status word packs several fields, so a range test on one of them compares the
+whole word. A field of a header that the parse did not recognize reads as 0,
+so a range that includes 0 also passes slices without that header. A lane on
+the front kind in the status word tells them apart.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +401,17 @@ value *v* under its 32-bit mask *m*.
      - masked not equal
      - ((word xor v) and m) /= 0
    * - 3
-     - reserved
-     - 0 in this revision
+     - range
+     - base revision: 0. Final revision: v <= word and word <= m
+
+The range test compares unsigned and includes both bounds, with the value *v*
+as the lower bound and the mask *m* as the upper bound. Equal bounds test one
+value, 0 to 0xFFFFFFFF passes every word, and a lower bound above the upper
+bound gives 0 for every word. The base revision reads code 3 as off, so software
+written for the base revision that never writes code 3 sees the same verdicts
+on both revisions, and a profile that uses code 3 on the base revision never
+hits through that lane. Software tells the revisions apart by the revision
+field of ``ID``.
 
 A term is a 32-bit word with an enable (bit 31), a lane mask (bits 27 to 8, bit
 8 + *l* for lane *l*, room for 20 lanes) and an action (bits 7 to 0). Bits 30 to 28 are ignored.

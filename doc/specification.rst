@@ -517,24 +517,46 @@ to a copy, so the base still rebuilds exactly as it was signed off.
 
 Each lane compares its selected word with its value and its mask as two
 unsigned 32-bit magnitudes, in parallel with the masked compare, and the
-operator picks one of the three results ahead of the S7 register. The
-operator, value and mask are read from the lane memories in the same cycle as
-for the other operators, so a range lane has the same latency and the same S7
-to S9 path. The S8 term logic and the S9 verdict register are unchanged, and
-the verdict output budget of 498 ps from the S9 register is not touched.
+operator picks one of the three results ahead of the S7 register. The S8 term
+logic and the S9 verdict register are unchanged, and the verdict output budget
+of 498 ps from the S9 register is not touched.
 
-The S7 path starts at the read data of the lane memories (240 ps of the cycle
-with the derate of the typical-only view), passes the 24:1 word select, which
-the control memory steers, and ends at the compare. The two magnitude
-comparators are about as deep as the 32-bit equality reduce plus two levels,
-and the word select feeds them as it feeds the equality compare. One more
-stage after the loop is kept as the fallback if S7 misses, since the latency
-limits of 13 and 25 cycles leave 3 and 5 cycles. Every pass would then take one
-more cycle to its verdict, and the verdict order would stay the order of the
-last passes.
+In the base revision the S7 path is the block's worst. It starts at the read
+data of the lane control memory (240 ps with the derate of the typical-only
+view), decodes the word select (about 110 ps with its fanout to 32 mux
+bits), passes the 24:1 word select and ends at the equality reduce. At global
+route it keeps 12 ps (run ``route-10``), so two magnitude comparators, about
+two gate levels deeper than the reduce, would miss. The final revision
+therefore reads the lane control memory one cycle earlier, addressed from the
+profile in S4 for every pass, and registers the select and operator of each
+lane in S6 (98 flops) when the pass is the last. The S7 path then starts at
+these flops and at the value memories' read data, and the select no longer
+waits for a memory. The latency does not change, so the fallback of one more
+stage after the loop, which the limits of 13 and 25 cycles would allow, is not
+needed. The synthesized final netlist keeps 22.6 ps at the worst S7 endpoint
+against 3.4 ps in the base (runs ``synth-03`` and ``synth-02``, wire load by
+fanout before repair).
+
+The lane group now grants a configuration access only in a cycle in which
+neither S4 holds a slice nor S5 holds a last pass. A slice's control row is
+read at the edge that takes it into S5 and its value rows at the edge that
+takes it into S6. No access is granted in the cycle between, so the rows of
+one slice are read with no commit between them, as in the base revision.
+
+The final netlist is synthesized from the patched copy and laid out anew in
+the base floorplan. Its flow reads the outline, rows, tracks, pins and macro
+places from a DEF of the base floorplan database, builds taps and grid with the
+base scripts, and then places, builds the clock tree and routes as the base
+does. The sign-off of the final revision compares pins, pin order and outline
+with the base floorplan, and a script of the project compares the two routed
+layouts pin by pin.
 
 A rewrite of a lane's operator and its bounds spans two rows (the lane control
 memory and a value memory), each committed alone. A slice whose last pass
-reads the profile between the two commits sees one row new and one row old. To
-change a profile in use, software writes the new rules to a free profile and
-then points the traffic at it, as for the base operators.
+reads the profile between the two commits sees one row new and one row old,
+and can be judged by a rule that is neither (the new bounds under the old
+masked compare, say). A profile in use is therefore rewritten in three
+commits: the control row with the lane off, the value row, and the control row
+with the new operator. Slices between the commits see the lane off, which the
+terms that use it must tolerate, or the traffic is moved to a free profile
+first.

@@ -863,9 +863,9 @@ module tdf_model_test;
     bit [15:0] ports [5];
     bit [7:0] hits [5];
 
-    ranged = new(16, 1);
-    plain = new(16, 0);
-    check("id with ranges", 64'(ranged.id()), 64'h5444_1002);
+    ranged = new(14, 1);
+    plain = new(14, 0);
+    check("id with ranges", 64'(ranged.id()), 64'h5444_0E02);
 
     // lane 0 on the destination port, lane 1 on the vlan id
     ranged.write_row(0, 9, {32'h0000_01FF, 32'h0000_0100, 32'd2000, 32'd1000});
