@@ -446,6 +446,11 @@ Sizes and margins
    * - configuration access wait
      - 4 cycles before the hold, 10 for the loop to empty, 2 to the memory stage
      - at most about 16 core cycles
+   * - hold repair margin of the flow
+     - about 5 ps left at sign-off, plus up to 8 ps that detailed routing
+       takes from the repaired hold, plus up to 1.6 ps by which sign-off read
+       the fast corner below the flow (run record ``corr-01``)
+     - 14 ps
    * - static drop budget
      - 3% of 0.63 V at the slow corner, 3% of 0.7 V at the typical one
      - 19 mV and 21 mV per rail

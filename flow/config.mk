@@ -65,7 +65,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 8
+# detailed routing takes up to 8 ps of the repaired hold at the fast corner, and sign-off read the routed layouts
+# up to 1.6 ps below the flow, so the repair aims 14 ps high to leave about 5 ps at sign-off
+export HOLD_SLACK_MARGIN = 14
 export SKIP_REPORT_METRICS = 1
 
 # detailed route, bounded so that a route that does not close still leaves a database

@@ -127,13 +127,13 @@ clean-flow:
 
 # hand-off views; each corner's timing view is written in a session of its own, since a session
 # with both corners loaded gives the fast view the slow clock-to-output
-HANDOFF = $(TDF_ROOT)/build/handoff
+HANDOFF = $(TDF_ROOT)/build/handoff/$(FLOW_VARIANT)
 
-.PHONY: handoff
+.PHONY: views
 
 # the views come from a copy of the final stage whose constraints drop the driving cells, which name the slow
 # library and would count a port driver into every arc
-handoff: final
+views: final
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/7_views.odb
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/7_views.spef
 	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc
@@ -173,9 +173,40 @@ FINAL_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefile
 	TDF_NETLIST=$(TDF_ROOT)/build/final/synth/tdf.v TDF_SDC=$(TDF_ROOT)/build/final/synth/tdf.sdc \
 	TDF_FLOORPLAN_DEF=$(FINAL_START_DEF)
 
-FINAL_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report handoff
+FINAL_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report views
 
 .PHONY: $(addprefix final-,$(FINAL_TARGETS))
 
 $(addprefix final-,$(FINAL_TARGETS)): $(FINAL_START_DEF)
 	$(FINAL_FLOW) $(patsubst final-%,%,$@)
+
+# placement picture with the units marked, and the open router's congestion map of the same placement
+.PHONY: unit-image congestion-image doc-images
+
+unit-image: $(FLOW_WORK)/tdf_units.png
+
+$(FLOW_WORK)/tdf_units.png: $(FLOW_RESULTS)/3_place.def
+	$(FLOW_ENV) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init $(TDF_ROOT)/flow/unit_image.tcl
+
+$(FLOW_RESULTS)/4_cts.def: cts
+	if [ ! -f $@ ] || [ $(FLOW_RESULTS)/4_cts.odb -nt $@ ]; then \
+		ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$@ \
+		$(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) $(TDF_ROOT)/flow/write_def.tcl; \
+	fi
+
+# the open router's global route takes about seven minutes
+congestion-image: $(FLOW_WORK)/tdf_congestion.png
+
+$(FLOW_WORK)/tdf_congestion.png: $(FLOW_RESULTS)/4_cts.def
+	$(FLOW_ENV) DEF_FILE=$< SDC_FILE=$(FLOW_RESULTS)/4_cts.sdc IMAGE_FILE=$@ \
+		IMAGE_LAYER=M6 LAYER_IMAGE_FILE=$(FLOW_WORK)/tdf_congestion_m6.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init $(TDF_ROOT)/flow/congestion_image.tcl \
+		> $(FLOW_LOGS)/congestion_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/congestion_image.log; exit 1; }
+	grep -A12 "GRT-0096" $(FLOW_LOGS)/congestion_image.log
+
+# a palette of 40 colours keeps each picture under 300 KB (ImageMagick)
+doc-images: $(FLOW_WORK)/tdf_units.png $(FLOW_WORK)/tdf_congestion.png
+	for image in tdf_units tdf_congestion tdf_congestion_m6; do \
+		magick $(FLOW_WORK)/$$image.png +dither -colors 40 -strip PNG8:$(TDF_ROOT)/doc/images/$$image.png || exit 1; \
+	done
