@@ -21,3 +21,16 @@ route-09,0635e2f,final,37.8,0,0.4,,0,,49,M7 straps join M6 to the M8 mesh; V6 an
 checks-03,0635e2f,routed netlist own checks,,,,,,,,run route-09 layout: SLVT 18.4% of 74081 cells; start utilization 44.05%; scan shift 16 of 16; four-state reset passed; outline dumped
 eq-02,0635e2f,routed netlist equivalence,,,,,,,,run route-09 netlist with scan chains proved equal to the RTL in functional mode (scan_en and scan_mode 0)
 signoff-02,0635e2f,whole sign-off,41.5,0,2.2,4,0,10333,49,SIGNOFF PASS; 28 checks; IR 1.40% and 1.42%; 146 mW; recorded in runs/signoff.csv
+route-10,47d5b64,final,37.8,0,0.4,11,0,,49,fixed outline 368.123 x 186.222 um; 74096 cells; global route overflow 11 gcells on M6 at three north pin faces
+route-11,47d5b64,global route,,,,6,,,,trial: cells 3 um off each north pin face; wire 1667410 um (+19%); rejected
+route-12,47d5b64,global route,,,,11,,,,trial: M6 reserve 0.05; no change
+route-13,47d5b64,global route,,,,11,,,,trial: 100 rip-up iterations; no change
+route-14,47d5b64,global route,,,,15986,,,,trial: lane compare logic held in the channels of its value memories; wire 2407209 um; rejected
+synth-03,8584039,synthesis,-86.0,,,,,,,final revision; 50768 cells; SLVT 9.1%; S7 worst +22.6 ps (base +3.4)
+final-01,8584039,final,29.6,0,3.1,43,0,,50,final revision from the base floorplan; 77564 cells; hold margin 8
+slack-01,47d5b64,sign-off slack,,,3.5,,,,,route-10 layout; hold FF +3.5 TT +8.5 SS +17.9
+slack-02,8584039,sign-off slack frozen,36.8,0,1.5,,,,,final-01 layout; hold FF +1.5 TT +7.6; frozen pins pin_order outline pass
+route-15,b4978fb,final,37.7,0,7.2,11,0,,49,hold margin 14; 77840 cells; SLVT 16.3%
+final-02,b4978fb,final,39.1,0,5.7,38,0,,50,hold margin 14; 80197 cells; SLVT 17.4%; start utilization 44.42%
+slack-03,b4978fb,sign-off slack,43.2,0,8.4,,,,,route-15 layout; hold FF func +9.9 TT +19.7
+slack-04,b4978fb,sign-off slack,46.6,0,5.2,,,,,final-02 layout; hold FF +5.2 TT +12.9
