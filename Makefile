@@ -158,3 +158,15 @@ scan-shift-case:
 	scripts/scan_shift/run.sh $(CHECKS_DIR)/scan_shift_case/bad_links.v $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift_case > $(CHECKS_DIR)/scan_shift_case.log 2>&1; test $$? -eq 1
 	test "$$(grep -c 'shift FAIL' $(CHECKS_DIR)/scan_shift_case.log)" -eq 3
 	grep "shift FAIL" $(CHECKS_DIR)/scan_shift_case.log
+
+# the helper scripts of the final revision and the run records refuse bad inputs
+.PHONY: script-cases
+
+script-cases:
+	mkdir -p $(CHECKS_DIR)/scripts
+	scripts/floorplan_def.py tests/cases/floorplan_no_macro.def --macro fakeram_256x128 -o $(CHECKS_DIR)/scripts/floorplan.def > $(CHECKS_DIR)/scripts/floorplan.log 2>&1; test $$? -eq 1
+	grep "FAIL no macro" $(CHECKS_DIR)/scripts/floorplan.log
+	scripts/path_excerpts.py tests/cases/timing_no_path.rpt > $(CHECKS_DIR)/scripts/paths.log 2>&1; test $$? -eq 1
+	grep "FAIL no path" $(CHECKS_DIR)/scripts/paths.log
+	scripts/final_design.py tests/cases/design_outside_path.json build/final/src > $(CHECKS_DIR)/scripts/design.log 2>&1; test $$? -eq 1
+	grep "FAIL ../elsewhere/tdf_extra.sv lies outside" $(CHECKS_DIR)/scripts/design.log

@@ -24,6 +24,7 @@ step() {
 step lint make lint
 step model make model-test
 step bench signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+step final-bench bash -c "make final-sources && signoff run signoff/tdf-final.toml --only lock,design,bench --out build/signoff/ci-final -j 8"
 step reset-xcheck make reset-xcheck
 step reset-xcheck-case make reset-xcheck-case
 step synthesis make synth
@@ -35,6 +36,8 @@ step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-case
 step utilization make check-utilization
 step utilization-case make check-utilization-case
+step outline-compare-case make outline-compare-case
+step script-cases make script-cases
 step scan-shift make scan-shift
 step scan-shift-case make scan-shift-case
 step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 8
