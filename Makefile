@@ -4,7 +4,7 @@ SHELL := /bin/bash
 RTL := rtl/tdf_pkg.sv rtl/tdf_parse_pkg.sv $(filter-out rtl/tdf_pkg.sv rtl/tdf_parse_pkg.sv,$(wildcard rtl/*.sv))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 CELL_MODELS := $(wildcard model/cells/*.sv)
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 
 include tools/tools.mk
 include tools/flow_tools.mk
