@@ -147,7 +147,7 @@ def dump(def_file):
             lines.append(f"pin {name} {layer} inside " + " ".join(um(v) for v in box))
         else:
             order[edge] = order.get(edge, 0) + 1
-            lines.append(f"pin {name} {layer} {EDGES[edge]} {um(position)} {order[edge]}")
+            lines.append(f"pin {name} {layer} {EDGES[edge]} {um(position)} {order[edge]} " + " ".join(um(v) for v in box))
     return lines
 
 
@@ -182,6 +182,16 @@ def main():
             print("\n".join(difference[:60]))
             changed = sum(1 for line in difference[2:] if line[:1] in "+-")
             fail(f"outlines differ in {changed} lines")
+        counts = {}
+        for line in old:
+            fields = line.split()
+            if fields[0] == "pin":
+                key = (fields[3], fields[2])
+                counts[key] = counts.get(key, 0) + 1
+        print(old[1])
+        print(old[2])
+        for (edge, layer), count in sorted(counts.items()):
+            print(f"{edge} {layer}: {count} pin shapes")
         print(f"outlines match: {len(old)} lines")
         return
 
