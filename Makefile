@@ -149,6 +149,7 @@ outline-compare-case:
 	tail -1 $(CHECKS_DIR)/outline/moved_pin.log
 
 scan-shift:
+	mkdir -p $(CHECKS_DIR)
 	scripts/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift > $(CHECKS_DIR)/scan_shift.log 2>&1 || { tail -40 $(CHECKS_DIR)/scan_shift.log; exit 1; }
 	grep "scan trace:\|scan shift" $(CHECKS_DIR)/scan_shift.log
 

@@ -5,16 +5,37 @@ tdf,bench_latency_plain_cycles,10
 tdf,bench_latency_three_layer_cycles,20
 tdf,bench_mpps,600
 tdf,bench_mpps_mixed,599.9
-tdf,cell_area_um2,10320.7
+tdf,bench_mpps_random,565
+tdf,cell_area_um2,10669.7
 tdf,core_area_um2,66105.7
 tdf,die_area_um2,68552.6
 tdf,excepted_endpoints,1198
 tdf,exceptions,12
-tdf,hold_slack_ns,0.002232
+tdf,hold_slack_ns,0.008418
 tdf,max_delays_ns,0.833
 tdf,period_ns,0.833
-tdf,power_mw,145.851
-tdf,setup_slack_ns,0.041515
+tdf,power_mw,147.189
+tdf,setup_slack_ns,0.043228
 tdf,synth_cells,48542
 tdf,timed_endpoints,52303
-tdf,wire_length_um,1.23719e+06
+tdf,wire_length_um,1.23805e+06
+tdf-final,bench_cycles,22267
+tdf-final,bench_latency_in_flight_cycles,15
+tdf-final,bench_latency_plain_cycles,10
+tdf-final,bench_latency_three_layer_cycles,20
+tdf-final,bench_mpps,600
+tdf-final,bench_mpps_mixed,599.9
+tdf-final,bench_mpps_random,565
+tdf-final,cell_area_um2,10939.2
+tdf-final,core_area_um2,66105.7
+tdf-final,die_area_um2,68552.6
+tdf-final,excepted_endpoints,1198
+tdf-final,exceptions,12
+tdf-final,hold_slack_ns,0.005173
+tdf-final,max_delays_ns,0.833
+tdf-final,period_ns,0.833
+tdf-final,power_mw,150.108
+tdf-final,setup_slack_ns,0.046641
+tdf-final,synth_cells,50753
+tdf-final,timed_endpoints,52709
+tdf-final,wire_length_um,1.27527e+06
