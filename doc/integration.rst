@@ -4,11 +4,42 @@ Kava-TDF integration notes
 The chip carries eight ``tdf`` blocks, one for each 400GbE port. Each is a
 hard macro with its own header, verdict and AHB-Lite ports, and shares only the
 clocks, resets, supplies and scan control with its neighbors. ``make handoff``
-writes the block's views to ``build/handoff``: GDS, LEF, Liberty for the slow
-and fast corners, the routed netlist, SPEF and the SDC of each mode. The timing
-views are written without the ports' driving cells, so that the chip's own
-drivers are not counted twice. Paths through the SRAM macros rest on their
-typical-only views with a 10% derate, so those figures are estimates.
+writes the views of each revision to ``build/handoff/base`` and
+``build/handoff/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - layout
+     - ``tdf.gds``
+     - the block's GDS, macros as their LEF views
+   * - abstract
+     - ``tdf.lef``
+     - pins, obstructions and the M9 supply pins for the chip's floorplan
+   * - timing
+     - ``tdf_slow.lib``, ``tdf_fast.lib``
+     - SS at 0.63 V and 100 C, and FF, each written in a session with only
+       its own corner loaded
+   * - netlist
+     - ``tdf.v``
+     - the routed netlist with scan, for chip simulation and equivalence
+   * - parasitics
+     - ``tdf.spef``
+     - the routed block's extracted wires, for flat timing of the chip
+   * - constraints
+     - ``tdf_func.sdc``, ``tdf_shift.sdc``, ``tdf_interfaces.sdc``,
+       ``tdf_layout.sdc``
+     - the SDC of each mode and the port budgets they share
+
+The timing views are written from constraints without the ports' driving
+cells, so that the chip's own drivers are not counted twice. Their clock to
+output at ``verdict_valid`` is about 474 ps at SS and 279 ps at FF on the base
+revision (the clock insertion included), and 520 and 301 ps on the final
+revision. Paths through the SRAM macros rest on their typical-only views with
+a 10% derate, so those figures are estimates.
 
 Clocks
 ------
@@ -77,6 +108,27 @@ The block has one supply, ``VDD`` and ``VSS``, with its pins on M9 in a mesh
 that the chip's M9 grid overlaps. Signals stay on M1 to M7, and M8 and M9 carry
 only the supply. The block's own static drop is budgeted at 3% of the supply,
 taken from its M9 pins. The chip's own drop to those pins adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Power, TT
+     - Static drop, VDD and VSS
+   * - base
+     - 147.2 mW
+     - 1.42% and 1.47%
+   * - final
+     - 150.1 mW
+     - 1.43% and 1.35%
+
+The figures come from the sign-off run ``signoff-03``. Power is taken at the
+typical corner with the activity of the testbench's workload run (two passes a
+slice at line rate), and the drop with that power fed at the 34 M9 pin shapes
+as ideal sources. The SRAM macros have no power view, so each
+fakeram_256x128 is counted at 3 mW and each fakeram7_64x256 at 2 mW, and power
+and drop are estimates. Leakage at SS is several times that at TT and is not
+in these figures.
 
 Scan
 ----

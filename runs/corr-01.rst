@@ -17,9 +17,9 @@ the worst at FF, both in ``func``.
      - Sign-off run
    * - route-10 (base)
      - 8 ps
-     - +37.8 / +41.5 ps (as route-09 in signoff-02)
-     - +0.4 / +3.5 ps
-     - slack-01
+     - +37.8 / +41.5 ps
+     - +0.4 / +2.2 ps
+     - signoff-02 (route-09, the same layout)
    * - final-01 (final)
      - 8 ps
      - +29.6 / +36.8 ps
@@ -28,7 +28,7 @@ the worst at FF, both in ``func``.
    * - route-15 (base)
      - 14 ps
      - +37.7 / +43.2 ps
-     - +7.2 / +9.9 ps
+     - +7.2 / +8.4 ps
      - slack-03
    * - final-02 (final)
      - 14 ps
@@ -37,14 +37,15 @@ the worst at FF, both in ``func``.
      - slack-04
 
 Sign-off reads setup 3.7 to 7.5 ps better than the flow, so the flow is the
-pessimistic side for setup. For hold at FF it read 3.1 ps better on the base
-and 1.6 ps worse on the final revision, so the flow can be optimistic by up to
-1.6 ps. Between the repair after global route and the routed report, detailed
+pessimistic side for setup. For hold at FF it read 1.2 to 1.8 ps better on the
+base and 0.5 to 1.6 ps worse on the final revision, so the flow can be
+optimistic by up to 1.6 ps. Between the repair after global route and the routed report, detailed
 routing took 5 to 8 ps of hold (8 ps repaired to 0.4 ps on the base). The
-margin of 14 ps covers both and left 9.9 and 5.2 ps at sign-off. It cost 3,744
+margin of 14 ps covers both and left 8.4 and 5.2 ps at sign-off. It cost 3,744
 hold buffers on the base (74,096 to 77,840 cells) and changed setup by less
-than 1 ps. The figures of slack-01 and slack-02 at TT were +8.5 and +7.6 ps,
-and of slack-03 and slack-04 +19.7 and +12.9 ps.
+than 1 ps. At TT, slack-03 and slack-04 read +17.1 and +12.9 ps. The run on
+route-10 was stopped before its summary, so its figures come from signoff-02,
+whose layout the flow rebuilt exactly.
 
 The shift mode was timed in the same runs and is not the worst in either
 revision. Paths into the SRAM macros rest on their typical-only views with a

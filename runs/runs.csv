@@ -28,9 +28,12 @@ route-13,47d5b64,global route,,,,11,,,,trial: 100 rip-up iterations; no change
 route-14,47d5b64,global route,,,,15986,,,,trial: lane compare logic held in the channels of its value memories; wire 2407209 um; rejected
 synth-03,8584039,synthesis,-86.0,,,,,,,final revision; 50768 cells; SLVT 9.1%; S7 worst +22.6 ps (base +3.4)
 final-01,8584039,final,29.6,0,3.1,43,0,,50,final revision from the base floorplan; 77564 cells; hold margin 8
-slack-01,47d5b64,sign-off slack,,,3.5,,,,,route-10 layout; hold FF +3.5 TT +8.5 SS +17.9
-slack-02,8584039,sign-off slack frozen,36.8,0,1.5,,,,,final-01 layout; hold FF +1.5 TT +7.6; frozen pins pin_order outline pass
+slack-01,47d5b64,sign-off slack,,,,,,,,route-10 layout; stopped before its summary; route-10 equals route-09 of signoff-02
+slack-02,8584039,sign-off slack frozen,36.8,0,1.5,,,,,final-01 layout; frozen pins pin_order outline pass
 route-15,b4978fb,final,37.7,0,7.2,11,0,,49,hold margin 14; 77840 cells; SLVT 16.3%
 final-02,b4978fb,final,39.1,0,5.7,38,0,,50,hold margin 14; 80197 cells; SLVT 17.4%; start utilization 44.42%
-slack-03,b4978fb,sign-off slack,43.2,0,8.4,,,,,route-15 layout; hold FF func +9.9 TT +19.7
-slack-04,b4978fb,sign-off slack,46.6,0,5.2,,,,,final-02 layout; hold FF +5.2 TT +12.9
+slack-03,b4978fb,sign-off slack,43.2,0,8.4,,,,,route-15 layout; hold TT +17.1 SS +25.3
+slack-04,b4978fb,sign-off slack,46.6,0,5.2,,,,,final-02 layout; hold TT +12.9 SS +21.7
+signoff-03,0e60078,whole sign-off both revisions,43.2,0,8.4,11,0,10670,44.05,clean make signoff --record; SIGNOFF PASS tdf (28) and tdf-final (29); final setup +46.6 hold +5.2; IR 1.42/1.47% and 1.43/1.35%; 147.2 and 150.1 mW; own checks stopped at a missing log folder
+paths-01,0e60078,worst paths,,,,,,,,three worst setup and hold paths of each mode from signoff-03
+checks-04,1916be7,routed own checks both revisions,,,,,,,,signoff-03 layouts: SLVT 16.3% and 17.4%; start utilization 44.05% and 44.42%; scan shift 16 of 16 each; four-state reset passed each; outlines and pins identical
