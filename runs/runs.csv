@@ -37,3 +37,5 @@ slack-04,b4978fb,sign-off slack,46.6,0,5.2,,,,,final-02 layout; hold TT +12.9 SS
 signoff-03,0e60078,whole sign-off both revisions,43.2,0,8.4,11,0,10670,44.05,clean make signoff --record; SIGNOFF PASS tdf (28) and tdf-final (29); final setup +46.6 hold +5.2; IR 1.42/1.47% and 1.43/1.35%; 147.2 and 150.1 mW; own checks stopped at a missing log folder
 paths-01,0e60078,worst paths,,,,,,,,three worst setup and hold paths of each mode from signoff-03
 checks-04,1916be7,routed own checks both revisions,,,,,,,,signoff-03 layouts: SLVT 16.3% and 17.4%; start utilization 44.05% and 44.42%; scan shift 16 of 16 each; four-state reset passed each; outlines and pins identical
+bench-03,d818601,bench,,,,,,,,random mix of one to three passes in the mixed run: 565.0 Mpps (slot model 565.1); other runs unchanged
+bench-04,ec3a2c7,bench both revisions,,,,,,,,directed code-3 lanes in the config run; 12 runs pass on both revisions; < at the upper bound and a signed lower bound caught
