@@ -143,6 +143,30 @@ stage of a synchronizer.
 Configuration
 -------------
 
+The AHB-Lite port is a 32-bit slave with a 16-bit address, on ``fabric_clk``.
+Its map is summarized here and specified in the interface description
+(Configuration memory, Registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - ``m * 0x1000 + p * 16 + 4w``
+     - word *w* of row *p* (profile) of configuration memory *m*: 0 to 6 lane
+       values and masks, 10 lane control, 12 and 13 terms; staged until
+       ``COMMIT``
+   * - 0xF000
+     - ``ID``: 0x5444, the lane count (14) and the revision (1 base, 2 final)
+   * - 0xF004
+     - ``COMMIT``: write commits the staged row, read gives the staging status
+   * - 0xF010 to 0xF020
+     - counters: accepted slices, verdicts, recirculated passes, too-deep and
+       truncated verdicts
+
+Any other address, and a memory that the block does not have (7, 8, 9, 11
+and 14), answers ERROR.
+
 A profile is written row by row: the four words of a row are written in any
 order, then ``COMMIT`` is written, and its OKAY response means that every
 slice taken from then on uses the new row. A profile is changed safely by
@@ -168,6 +192,9 @@ operator. The final revision also waits for S4 to be empty before it grants a
 configuration access to the lanes, which lengthens the wait for a lane memory
 by at most one cycle under load.
 
-The comparison of the two routed layouts, die, core and every signal pin with
-its layer, shape, edge and order, is written by ``make revision-compare`` and
-kept in the run records.
+The comparison of the two routed layouts, die, core and every pin with its
+layer, shape, edge and order, is written by ``make revision-compare``. For
+the layouts of the sign-off run ``signoff-03`` it found the same die (0, 0 to
+368.123, 186.222 um), the same core and the same 1,325 pin shapes: 1,155 on
+the south edge on M5 and M7, 136 on the west edge on M4 and M6, and 34 supply
+shapes on M9.
