@@ -540,7 +540,8 @@ waits for a memory. The latency does not change, so the fallback of one more
 stage after the loop, which the limits of 13 and 25 cycles would allow, is not
 needed. The synthesized final netlist keeps 22.6 ps at the worst S7 endpoint
 against 3.4 ps in the base (runs ``synth-03`` and ``synth-02``, wire load by
-fanout before repair).
+fanout before repair). At sign-off the range compare in S7 is the final
+revision's worst setup path, at +46.6 ps (run ``signoff-03``).
 
 The lane group now grants a configuration access only in a cycle in which
 neither S4 holds a slice nor S5 holds a last pass. A slice's control row is
