@@ -39,3 +39,4 @@ paths-01,0e60078,worst paths,,,,,,,,three worst setup and hold paths of each mod
 checks-04,1916be7,routed own checks both revisions,,,,,,,,signoff-03 layouts: SLVT 16.3% and 17.4%; start utilization 44.05% and 44.42%; scan shift 16 of 16 each; four-state reset passed each; outlines and pins identical
 bench-03,d818601,bench,,,,,,,,random mix of one to three passes in the mixed run: 565.0 Mpps (slot model 565.1); other runs unchanged
 bench-04,ec3a2c7,bench both revisions,,,,,,,,directed code-3 lanes in the config run; 12 runs pass on both revisions; < at the upper bound and a signed lower bound caught
+signoff-04,8416065,release sign-off both revisions,43.2,0,8.4,11,0,10670,44.05,clean make signoff --release at tag release-1.0; SIGNOFF PASS tdf (29) and tdf-final (30) with record; same figures as signoff-03; own checks all pass
