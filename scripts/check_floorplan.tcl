@@ -80,8 +80,28 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-if {[dict get $flow CORE_UTILIZATION] != $base_utilization} {
-  fail "the flow sizes the core at [dict get $flow CORE_UTILIZATION]%, not $base_utilization%"
+# the outline is fixed in the flow's settings, and the layout must have it
+set before [llength $::failures]
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  if {![dict exists $flow $name]} {
+    fail "the flow does not fix $name"
+    continue
+  }
+  set placed [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set set_value [dict get $flow $name]
+  if {[llength $set_value] != 4} {
+    fail "$name is set to $set_value, not four numbers"
+    continue
+  }
+  foreach a $placed b $set_value {
+    if {abs($a - $b) > 0.001} {
+      fail "$name of the layout is $placed, the flow sets $set_value"
+      break
+    }
+  }
+}
+if {[llength $::failures] == $before} {
+  pass "die and core as the flow fixes them"
 }
 # cells only grow after the floorplan, and the final drop may reach 48%
 if {$utilization < $base_utilization - 2.0 || $utilization > $final_utilization} {
