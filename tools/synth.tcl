@@ -43,7 +43,25 @@ if {$run eq "units"} {
   set_keep_hierarchy -all -across
 }
 
-read_sdc -read_dir /opt/signoff constraints/tdf_func.sdc
+# the 1.3 GHz grade synthesizes against its own constraints at 769 ps
+set grade ""
+if {[info exists ::env(TDF_GRADE)]} {
+  set grade $::env(TDF_GRADE)
+}
+if {$grade eq "fast"} {
+  set func_sdc constraints/tdf_fast_func.sdc
+  set layout_sdc constraints/tdf_fast_layout.sdc
+  set interfaces_sdc constraints/tdf_fast_interfaces.sdc
+} elseif {$grade eq ""} {
+  set func_sdc constraints/tdf_func.sdc
+  set layout_sdc constraints/tdf_layout.sdc
+  set interfaces_sdc constraints/tdf_interfaces.sdc
+} else {
+  puts "unknown grade $grade"
+  exit 1
+}
+
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # the crossing exceptions name flat registers and find nothing in the kept hierarchy, so the count run parts the clocks instead
 if {$run eq "units"} {
@@ -123,5 +141,5 @@ write_register_record $out_dir/registers.tsv
 write_netlist -flat $out_dir/tdf.v
 
 # the constraints that the layout reads, beside the netlist
-file copy -force constraints/tdf_layout.sdc $out_dir/tdf.sdc
-file copy -force constraints/tdf_interfaces.sdc $out_dir/tdf_interfaces.sdc
+file copy -force $layout_sdc $out_dir/tdf.sdc
+file copy -force $interfaces_sdc $out_dir/[file tail $interfaces_sdc]

@@ -3,7 +3,7 @@ EQCHECK_DIR := build/eqcheck
 RTL_FILES := $(wildcard rtl/*.sv)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-units synth-final eqcheck eqcheck-layout eqcheck-final
+.PHONY: synth synth-units synth-final synth-fast eqcheck eqcheck-layout eqcheck-final eqcheck-fast
 
 # synthesis
 synth: $(SYNTH_DIR)/tdf.v
@@ -21,6 +21,15 @@ $(FINAL_SYNTH_DIR)/tdf.v: tools/synth.tcl build/final/design.json
 	mkdir -p $(FINAL_SYNTH_DIR)
 	cd build/final/src && gatesyn --run-record $(abspath $(FINAL_SYNTH_DIR))/netlist.run.json $(abspath tools/synth.tcl) $(abspath $(FINAL_SYNTH_DIR)) netlist > $(abspath $(FINAL_SYNTH_DIR))/netlist.log 2>&1 || { tail -20 $(abspath $(FINAL_SYNTH_DIR))/netlist.log; exit 1; }
 
+# the 1.3 GHz grade, synthesized from its own copy of the sources against its constraints at 769 ps
+FAST_SYNTH_DIR := build/fast/synth
+
+synth-fast: $(FAST_SYNTH_DIR)/tdf.v
+
+$(FAST_SYNTH_DIR)/tdf.v: tools/synth.tcl build/fast/design.json
+	mkdir -p $(FAST_SYNTH_DIR)
+	cd build/fast/src && TDF_GRADE=fast gatesyn --run-record $(abspath $(FAST_SYNTH_DIR))/netlist.run.json $(abspath tools/synth.tcl) $(abspath $(FAST_SYNTH_DIR)) netlist > $(abspath $(FAST_SYNTH_DIR))/netlist.log 2>&1 || { tail -20 $(abspath $(FAST_SYNTH_DIR))/netlist.log; exit 1; }
+
 synth-units: $(SYNTH_DIR)/units.cells.txt
 
 $(SYNTH_DIR)/units.cells.txt: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
@@ -36,6 +45,10 @@ eqcheck-final: $(FINAL_SYNTH_DIR)/tdf.v
 	mkdir -p $(EQCHECK_DIR)
 	cd build/final/src && $(abspath tools/eqcheck.sh) $(abspath $(FINAL_SYNTH_DIR))/tdf.v $(abspath $(FINAL_SYNTH_DIR))/stages $(abspath $(EQCHECK_DIR))/final > $(abspath $(EQCHECK_DIR))/final.log 2>&1 || { tail -20 $(abspath $(EQCHECK_DIR))/final.log; exit 1; }
 
+eqcheck-fast: $(FAST_SYNTH_DIR)/tdf.v
+	mkdir -p $(EQCHECK_DIR)
+	cd build/fast/src && $(abspath tools/eqcheck.sh) $(abspath $(FAST_SYNTH_DIR))/tdf.v $(abspath $(FAST_SYNTH_DIR))/stages $(abspath $(EQCHECK_DIR))/fast > $(abspath $(EQCHECK_DIR))/fast.log 2>&1 || { tail -20 $(abspath $(EQCHECK_DIR))/fast.log; exit 1; }
+
 # equivalence of a netlist that the layout wrote, with its scan chains stitched
 eqcheck-layout:
 	test -n "$(LAYOUT_NETLIST)"
@@ -43,8 +56,12 @@ eqcheck-layout:
 	tools/eqcheck.sh $(LAYOUT_NETLIST) none $(EQCHECK_DIR)/layout scan > $(EQCHECK_DIR)/layout.log 2>&1 || { tail -20 $(EQCHECK_DIR)/layout.log; exit 1; }
 
 # names for the rest of the project, which does not name the tools
-.PHONY: equivalence tool-check
+.PHONY: equivalence equivalence-final equivalence-fast tool-check
 equivalence: eqcheck
+
+equivalence-final: eqcheck-final
+
+equivalence-fast: eqcheck-fast
 
 tool-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
