@@ -14,7 +14,7 @@ and operator in S6. Synthesis of the patched copy (run ``synth-03``) gave::
 so the range compare fits S7 without the extra stage. Its worst paths lie in
 the outer parser (S2 to S3, -86 ps before repair, against -43 ps in the base
 netlist), which the layout repairs as it does in the base. The final netlist
-was proved equal to its patched RTL (``make eqcheck-final``).
+was proved equal to its patched RTL (``make equivalence-final``).
 
 The final layout starts from a DEF of the base floorplan database, which gives
 outline, rows, tracks, pins and macro places; the macro script then finds

@@ -4,11 +4,13 @@ route-10 to route-14: global route overflow of the base layout
 The base layout with the fixed outline (run ``route-10``, flow at commit
 47d5b64) ends global routing with 11 overflowing gcells, each one track over on
 M6, before detailed routing, which then finishes with no violation. The table
-of the router (laypnr) and its tightest area::
+of the global router, by layer::
 
     M6             1392771        487461           35.00%             1 /  0 / 11
     Total          9358913       2139325           22.86%             1 /  0 / 11
-    Tightest area (172.1, 139.1) (174.4, 141.4) um: 123% of what detailed routing can fill
+
+The router's tightest area, (172.1, 139.1) to (174.4, 141.4) um, asks for 123%
+of what detailed routing can fill.
 
 All 11 gcells lie on the west faces of three north macros, ``g_value[3]`` at
 x = 125.8 um, ``g_control[0]`` at 172.2 um and ``g_value[5]`` at 236.4 um.
