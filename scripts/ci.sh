@@ -25,6 +25,7 @@ step lint make lint
 step model make model-test
 step bench signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 step final-bench bash -c "make final-sources && signoff run signoff/tdf-final.toml --only lock,design,bench --out build/signoff/ci-final -j 8"
+step fast-bench bash -c "make fast-sources && signoff run signoff/tdf-fast.toml --only lock,design,bench --out build/signoff/ci-fast -j 8"
 step reset-xcheck make reset-xcheck
 step reset-xcheck-case make reset-xcheck-case
 step synthesis make synth
