@@ -41,6 +41,30 @@ $(FINAL_DIR)/design.json: $(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.
 	scripts/final_design.py design.json $(FINAL_SOURCES) > $@.tmp
 	mv $@.tmp $@
 
+# the 1.3 GHz grade: the final revision's sources with the grade's patches of eco/fast/, if any, its core clock
+# at 769 ps and the bench run at that clock
+FAST_SOURCES := build/fast/src
+FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
+FAST_PERIOD_NS := 0.769
+
+# at 769 ps the fabric edge moves 193 ps a fabric cycle against the core edge, against 1 ps at 833 ps, so the
+# runs that cross the clocks take more seeds
+FAST_RUNS := tunnels:8 backpressure:2 config:2 core_reset:9 fabric_reset:6 fabric_reset:7 random:3
+
+.PHONY: fast-sources
+
+fast-sources: build/fast/design.json
+
+build/fast/design.json: $(ECO_PATCHES) $(FAST_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv model/*.sv constraints/*.sdc) design.json scripts/final_design.py
+	rm -rf $(FAST_SOURCES)
+	mkdir -p $(FAST_SOURCES)
+	cp -r rtl tb model constraints $(FAST_SOURCES)/
+	for patch in $(ECO_PATCHES) $(FAST_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FAST_SOURCES) < $$patch || exit 1; done
+	scripts/final_design.py design.json $(FAST_SOURCES) --core-period-ns $(FAST_PERIOD_NS) \
+		--plusarg +period_ns=$(FAST_PERIOD_NS) --flow-sdc constraints/tdf_fast_layout.sdc \
+		$(addprefix --run=,$(FAST_RUNS)) > $@.tmp
+	mv $@.tmp $@
+
 # testbench and mutants through the sign-off command
 bench:
 	signoff run signoff/tdf.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
@@ -85,6 +109,39 @@ signoff: layouts
 	$(MAKE) final-routed-checks || status=1; \
 	$(MAKE) revision-compare || status=1; \
 	exit $$status
+
+# the 1.3 GHz grade, rebuilt from the base floorplan and the grade's netlist to the post-route repair, then
+# signed off; its own checks and the comparison with the base outline and pins follow
+FAST_RESULTS = build/fast/flow/results/asap7/tdf/fast_eco
+FAST_ROUTED_DEF = $(FAST_RESULTS)/6_final.def
+FAST_ROUTED_NETLIST = $(FAST_RESULTS)/6_final.v
+FAST_CHECKS = build/fast/checks
+
+.PHONY: fast-layout signoff-fast fast-routed-checks fast-compare
+
+fast-layout: synth floorplan-def fast-sources synth-fast fast-eco
+
+signoff-fast: fast-layout
+	status=0; \
+	signoff run signoff/tdf-fast.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-tdf-fast.log 2>&1 || status=1; \
+	tail -1 build/signoff-tdf-fast.log; \
+	$(MAKE) fast-routed-checks || status=1; \
+	$(MAKE) fast-compare || status=1; \
+	exit $$status
+
+fast-routed-checks:
+	$(MAKE) check-slvt SLVT_NETLIST=$(FAST_ROUTED_NETLIST)
+	$(MAKE) check-utilization UTILIZATION_DEF=$(FAST_ROUTED_DEF) UTILIZATION_LIMIT=final UTILIZATION_NETLIST=build/fast/synth/tdf.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_ROUTED_NETLIST) SCAN_CHAINS=$(FAST_RESULTS)/scan_chains.txt CHECKS_DIR=$(FAST_CHECKS)
+	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(FAST_ROUTED_NETLIST) XCHECK_DIR=$(FAST_CHECKS)/xcheck
+	$(MAKE) outline-dump OUTLINE_DEF=$(FAST_ROUTED_DEF) CHECKS_DIR=$(FAST_CHECKS)
+
+# die, core and every signal pin of the routed grade against the base floorplan, which fixed them
+fast-compare:
+	mkdir -p $(FAST_CHECKS)
+	{ echo "# scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF:$(CURDIR)/%=%) $(FAST_ROUTED_DEF)"; \
+	  scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF) $(FAST_ROUTED_DEF); } > $(FAST_CHECKS)/base_compare.txt 2>&1; \
+	status=$$?; tail -3 $(FAST_CHECKS)/base_compare.txt; exit $$status
 
 routed-checks:
 	$(MAKE) check-slvt SLVT_NETLIST=$(ROUTED_NETLIST)
@@ -171,3 +228,5 @@ script-cases:
 	grep "FAIL no path" $(CHECKS_DIR)/scripts/paths.log
 	scripts/final_design.py tests/cases/design_outside_path.json build/final/src > $(CHECKS_DIR)/scripts/design.log 2>&1; test $$? -eq 1
 	grep "FAIL ../elsewhere/tdf_extra.sv lies outside" $(CHECKS_DIR)/scripts/design.log
+	scripts/final_design.py design.json build/fast/src --run tunnels > $(CHECKS_DIR)/scripts/run.log 2>&1; test $$? -eq 1
+	grep "FAIL bench run tunnels is not TEST:SEED" $(CHECKS_DIR)/scripts/run.log

@@ -22,9 +22,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export LAYER_PARASITICS_FILE = $(TDF_FLOW_DIR)/layer_rc.tcl
 
-# outline, fixed at the base RTL freeze; the final revision takes outline, rows, tracks, pins and macro places
-# from the base floorplan database
-ifeq ($(FLOW_VARIANT),final)
+# outline, fixed at the base RTL freeze; the final revision and the 1.3 GHz grade take outline, rows, tracks
+# and pins from the base floorplan database (the final revision its macro places too)
+ifneq ($(TDF_FLOORPLAN_DEF),)
 export FLOORPLAN_DEF = $(TDF_FLOORPLAN_DEF)
 else
 export DIE_AREA = 0 0 368.123 186.222
@@ -35,6 +35,10 @@ endif
 # floorplan
 export POST_FLOORPLAN_TCL = $(TDF_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TDF_FLOW_DIR)/macro_placement.tcl
+# the 1.3 GHz grade has no lane logic tied to the control memory, so its value memories face the lanes in the middle
+ifeq ($(FLOW_VARIANT),fast)
+export NORTH_ROW = centered
+endif
 export POST_MACRO_PLACE_TCL = $(TDF_FLOW_DIR)/check_macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -69,6 +73,11 @@ export SETUP_SLACK_MARGIN = 0
 # up to 1.6 ps below the flow, so the repair aims 14 ps high to leave about 5 ps at sign-off
 export HOLD_SLACK_MARGIN = 14
 export SKIP_REPORT_METRICS = 1
+
+# post-route repair, which reads the flow's extracted wires; its rerouted nets can lose up to 8 ps of hold, as
+# detailed routing does, and sign-off read hold up to 1.6 ps below the flow
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 
 # detailed route, bounded so that a route that does not close still leaves a database
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 5 -droute_time_limit 3000 -verbose 1

@@ -122,8 +122,55 @@ route-report: final
 	$(ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report
 	grep -q "routed report complete" $(FLOW_LOGS)/6_route_report.log
 
+# worst paths by class at a stage, with that stage's wires
+CLASS_STAGE ?= 5_1_grt
+CLASS_PARASITICS ?= global_routing
+
+.PHONY: class-report
+
+class-report: flow-inputs
+	$(ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/report_classes.tcl RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
+		CLASS_STAGE=$(CLASS_STAGE) CLASS_PARASITICS=$(CLASS_PARASITICS)
+	grep -q "class report complete" $(FLOW_LOGS)/$(CLASS_STAGE)_classes.log
+	grep "^class\|FAIL" $(FLOW_LOGS)/$(CLASS_STAGE)_classes.log
+
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# post-route repair: timing repair on the routed database with incremental routing, as a variant of its own that
+# starts from the routed layout and ends with the same final report and GDS
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tdf/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/tdf/$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco eco-report eco-class-report
+
+eco: $(ECO_RESULTS)/6_final.def
+
+$(ECO_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb $(TDF_ROOT)/flow/eco_repair.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	for suffix in odb sdc spef; do cp $(FLOW_RESULTS)/6_final.$$suffix $(ECO_RESULTS)/6_0_routed.$$suffix || exit 1; done
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q "eco repair complete" $(ECO_LOGS)/6_0_eco.log
+	grep "^eco " $(ECO_LOGS)/6_0_eco.log
+	$(ECO_ORFS) do-6_report do-gds
+
+$(FLOW_RESULTS)/6_final.odb: flow-inputs
+	$(ORFS) finish
+
+eco-class-report: eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/report_classes.tcl RUN_LOG_NAME_STEM=6_final_classes \
+		CLASS_STAGE=6_final CLASS_PARASITICS=spef
+	grep -q "class report complete" $(ECO_LOGS)/6_final_classes.log
+	grep "^class\|FAIL" $(ECO_LOGS)/6_final_classes.log
+
+eco-report: eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/report_route.tcl RUN_LOG_NAME_STEM=6_route_report
+	grep -q "routed report complete" $(ECO_LOGS)/6_route_report.log
 
 # hand-off views; each corner's timing view is written in a session of its own, since a session
 # with both corners loaded gives the fast view the slow clock-to-output
@@ -179,6 +226,28 @@ FINAL_TARGETS = floorplan place place-def global-route route final route-def rou
 
 $(addprefix final-,$(FINAL_TARGETS)): $(FINAL_START_DEF)
 	$(FINAL_FLOW) $(patsubst final-%,%,$@)
+
+# the 1.3 GHz grade of the final revision: its own netlist and constraints at 769 ps in the base outline and
+# pins, with macro places of its own
+FAST_DIR = $(TDF_ROOT)/build/fast
+FAST_START_DEF = $(FAST_DIR)/floorplan_start.def
+
+$(FAST_START_DEF): $(BASE_FLOORPLAN_DEF) $(TDF_ROOT)/scripts/floorplan_def.py
+	mkdir -p $(@D)
+	$(TDF_ROOT)/scripts/floorplan_def.py $< -o $@
+
+FAST_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefile \
+	FLOW_WORK=$(FAST_DIR)/flow FLOW_VARIANT=fast \
+	TDF_NETLIST=$(FAST_DIR)/synth/tdf.v TDF_SDC=$(FAST_DIR)/synth/tdf.sdc \
+	TDF_FLOORPLAN_DEF=$(FAST_START_DEF)
+
+FAST_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report views \
+	unit-image congestion-image class-report eco eco-report eco-class-report
+
+.PHONY: $(addprefix fast-,$(FAST_TARGETS))
+
+$(addprefix fast-,$(FAST_TARGETS)): $(FAST_START_DEF)
+	$(FAST_FLOW) $(patsubst fast-%,%,$@)
 
 # placement picture with the units marked, and the open router's congestion map of the same placement
 .PHONY: unit-image congestion-image doc-images

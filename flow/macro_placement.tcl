@@ -134,44 +134,89 @@ for {set index 0} {$index < 5} {incr index} {
     [expr {double($x) / $dbu}] [expr {double($fifo_y + $fifo_height) / $dbu}]]
 }
 
-# north row from the west: lane pairs, the control memory, lane pairs and the term pair
-set half [expr {([llength $lanes] + 1) / 2}]
-set groups {}
-for {set index 0} {$index < $half} {incr index 2} {
-  lappend groups [lrange $lanes $index [expr {min($index + 1, $half - 1)}]]
-}
-lappend groups $control
-for {set index $half} {$index < [llength $lanes]} {incr index 2} {
-  lappend groups [lrange $lanes $index [expr {min($index + 1, [llength $lanes] - 1)}]]
-}
-lappend groups $terms
-
 set lane_master [[ord::get_db] findMaster fakeram_256x128]
 set lane_width [$lane_master getWidth]
 set lane_height [$lane_master getHeight]
 set config_band [um 12]
-set macro_count [llength [concat {*}$groups]]
 # every macro is snapped up to a site, which the channels give back
 # macros set back to back keep a gap, since their M4 obstructions reach the edge
 set back_gap [expr {[um 1] / $::site_width * $::site_width}]
-set channel [expr {($::core_ux - $::core_lx - $config_band - $macro_count * ($lane_width + $::site_width) - [llength $groups] * $back_gap) / [llength $groups]}]
-set channel [expr {$channel / $::site_width * $::site_width}]
-if {$channel < [um 10]} {
-  utl::error FLW 912 "north channels of [expr {double($channel) / $dbu}] um are too narrow"
-}
-utl::info FLW 913 "north channels [format %.2f [expr {double($channel) / $dbu}]] um"
-
-# a pair faces its pins into one channel, a single macro faces west
 set north_y [snap_y [expr {$::core_uy - $lane_height}] down]
-set x [expr {$::core_lx + $config_band}]
 set mouths {}
-foreach group $groups {
-  if {[llength $group] == 2} {
-    set x [place_memory [lindex $group 0] [snap_x [expr {$x + $back_gap}]] $north_y MY]
+set north_row pairs
+if {[info exists ::env(NORTH_ROW)]} {
+  set north_row $::env(NORTH_ROW)
+}
+
+if {$north_row eq "centered"} {
+  # the control memory west and the term memories east, with the value memories between them facing the lane
+  # logic in the middle, so that their read data leaves toward it; each channel is as wide as its pin faces
+  set west_values [expr {([llength $lanes] + 1) / 2}]
+  set row {}
+  foreach name [concat $control [lrange $lanes 0 [expr {$west_values - 1}]]] {
+    lappend row [list $name MY]
   }
-  set channel_lx $x
-  set x [place_memory [lindex $group end] [snap_x [expr {$x + $channel}]] $north_y R0]
-  lappend mouths [list $channel_lx [expr {$x - $lane_width}]]
+  foreach name [concat [lrange $lanes $west_values end] $terms] {
+    lappend row [list $name R0]
+  }
+
+  set faces {}
+  set previous ""
+  foreach entry $row {
+    lappend faces [expr {($previous eq "MY") + ([lindex $entry 1] eq "R0")}]
+    set previous [lindex $entry 1]
+  }
+  set face_count [expr {[tcl::mathop::+ {*}$faces] + ($previous eq "MY")}]
+  set free [expr {$::core_ux - $::core_lx - $config_band - [llength $row] * ($lane_width + $::site_width) \
+    - ([llength $row] + 1) * $back_gap}]
+  set face_width [expr {$free / $face_count / $::site_width * $::site_width}]
+  if {$face_width < [um 10]} {
+    utl::error FLW 912 "north channels of [expr {double($face_width) / $dbu}] um a pin face are too narrow"
+  }
+  utl::info FLW 913 "north channels [format %.2f [expr {double($face_width) / $dbu}]] um for each pin face"
+
+  set x [expr {$::core_lx + $config_band}]
+  foreach entry $row channel_faces $faces {
+    lassign $entry name orient
+    set channel_lx $x
+    set x [place_memory $name [snap_x [expr {$x + $back_gap + $channel_faces * $face_width}]] $north_y $orient]
+    if {$channel_faces > 0} {
+      lappend mouths [list $channel_lx [expr {$x - $lane_width}]]
+    }
+  }
+} elseif {$north_row eq "pairs"} {
+  # north row from the west: lane pairs, the control memory, lane pairs and the term pair
+  set half [expr {([llength $lanes] + 1) / 2}]
+  set groups {}
+  for {set index 0} {$index < $half} {incr index 2} {
+    lappend groups [lrange $lanes $index [expr {min($index + 1, $half - 1)}]]
+  }
+  lappend groups $control
+  for {set index $half} {$index < [llength $lanes]} {incr index 2} {
+    lappend groups [lrange $lanes $index [expr {min($index + 1, [llength $lanes] - 1)}]]
+  }
+  lappend groups $terms
+
+  set macro_count [llength [concat {*}$groups]]
+  set channel [expr {($::core_ux - $::core_lx - $config_band - $macro_count * ($lane_width + $::site_width) - [llength $groups] * $back_gap) / [llength $groups]}]
+  set channel [expr {$channel / $::site_width * $::site_width}]
+  if {$channel < [um 10]} {
+    utl::error FLW 912 "north channels of [expr {double($channel) / $dbu}] um are too narrow"
+  }
+  utl::info FLW 913 "north channels [format %.2f [expr {double($channel) / $dbu}]] um"
+
+  # a pair faces its pins into one channel, a single macro faces west
+  set x [expr {$::core_lx + $config_band}]
+  foreach group $groups {
+    if {[llength $group] == 2} {
+      set x [place_memory [lindex $group 0] [snap_x [expr {$x + $back_gap}]] $north_y MY]
+    }
+    set channel_lx $x
+    set x [place_memory [lindex $group end] [snap_x [expr {$x + $channel}]] $north_y R0]
+    lappend mouths [list $channel_lx [expr {$x - $lane_width}]]
+  }
+} else {
+  utl::error FLW 916 "unknown north row $north_row"
 }
 
 # every lane channel opens south into the core, where its wires turn, so global placement keeps cells out and the taps stay

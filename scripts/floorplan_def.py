@@ -3,12 +3,13 @@ import argparse
 import re
 import sys
 
-# the outline, rows, tracks, pins and macro places of a floorplan DEF, for a new netlist to start from;
+# the outline, rows, tracks, pins and, where named, macro places of a floorplan DEF, for a new netlist to start from;
 # standard cells, taps, nets and the grid are left out, since the new netlist names other cells and
 # the flow builds taps and grid again on the same outline
 parser = argparse.ArgumentParser()
 parser.add_argument("floorplan")
-parser.add_argument("--macro", action="append", required=True, help="master name of a macro to keep")
+parser.add_argument("--macro", action="append", default=[],
+                    help="master name of a macro whose places are kept; without any, the macros are placed anew")
 parser.add_argument("-o", "--output", required=True)
 arguments = parser.parse_args()
 
@@ -52,7 +53,7 @@ for line in lines:
 if section is not None:
     print(f"FAIL section {section} does not end", file=sys.stderr)
     sys.exit(1)
-if not components:
+if arguments.macro and not components:
     print("FAIL no macro in the floorplan", file=sys.stderr)
     sys.exit(1)
 if not any(line.startswith("PINS ") for line in output):
@@ -61,4 +62,4 @@ if not any(line.startswith("PINS ") for line in output):
 
 with open(arguments.output, "w") as stream:
     stream.write("\n".join(output) + "\n")
-print(f"floorplan of {len(components)} macros written to {arguments.output}")
+print(f"floorplan with {len(components)} macros written to {arguments.output}")
