@@ -48,8 +48,9 @@ FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
 FAST_PERIOD_NS := 0.769
 
 # at 769 ps the fabric edge moves 193 ps a fabric cycle against the core edge, against 1 ps at 833 ps, so the
-# runs that cross the clocks take more seeds
-FAST_RUNS := tunnels:8 backpressure:2 config:2 core_reset:9 fabric_reset:6 fabric_reset:7 random:3
+# runs that cross the clocks take the places of a second tunnels seed and a second random seed
+FAST_RUNS := workload mixed latency tunnels backpressure config config:2 core_reset core_reset:5 fabric_reset fabric_reset:6 \
+	random:1
 
 .PHONY: fast-sources
 
@@ -62,7 +63,7 @@ build/fast/design.json: $(ECO_PATCHES) $(FAST_PATCHES) $(RTL) $(MACRO_MODELS) $(
 	for patch in $(ECO_PATCHES) $(FAST_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FAST_SOURCES) < $$patch || exit 1; done
 	scripts/final_design.py design.json $(FAST_SOURCES) --core-period-ns $(FAST_PERIOD_NS) \
 		--plusarg +period_ns=$(FAST_PERIOD_NS) --flow-sdc constraints/tdf_fast_layout.sdc \
-		$(addprefix --run=,$(FAST_RUNS)) > $@.tmp
+		--runs $(FAST_RUNS) > $@.tmp
 	mv $@.tmp $@
 
 # testbench and mutants through the sign-off command
@@ -228,5 +229,5 @@ script-cases:
 	grep "FAIL no path" $(CHECKS_DIR)/scripts/paths.log
 	scripts/final_design.py tests/cases/design_outside_path.json build/final/src > $(CHECKS_DIR)/scripts/design.log 2>&1; test $$? -eq 1
 	grep "FAIL ../elsewhere/tdf_extra.sv lies outside" $(CHECKS_DIR)/scripts/design.log
-	scripts/final_design.py design.json build/fast/src --run tunnels > $(CHECKS_DIR)/scripts/run.log 2>&1; test $$? -eq 1
-	grep "FAIL bench run tunnels is not TEST:SEED" $(CHECKS_DIR)/scripts/run.log
+	scripts/final_design.py design.json build/fast/src --runs tunnels:three > $(CHECKS_DIR)/scripts/run.log 2>&1; test $$? -eq 1
+	grep "FAIL bench run tunnels:three is not TEST or TEST:SEED" $(CHECKS_DIR)/scripts/run.log

@@ -11,7 +11,7 @@ parser.add_argument("source_root")
 parser.add_argument("--core-period-ns", type=float, help="core clock period of a speed grade")
 parser.add_argument("--plusarg", action="append", default=[], help="added to every bench run")
 parser.add_argument("--flow-sdc", help="the layout constraints of a speed grade")
-parser.add_argument("--run", action="append", default=[], help="a further bench run, as TEST:SEED")
+parser.add_argument("--runs", nargs="+", help="the bench runs of a speed grade, each as TEST or TEST:SEED")
 arguments = parser.parse_args()
 
 with open(arguments.design) as stream:
@@ -35,12 +35,14 @@ if arguments.core_period_ns is not None:
         sys.exit(1)
     clocks[0]["period_ns"] = arguments.core_period_ns
     clocks[0]["target_ns"] = arguments.core_period_ns
-for run in arguments.run:
-    test, _, seed = run.partition(":")
-    if not test or not seed.isdigit():
-        print(f"FAIL bench run {run} is not TEST:SEED", file=sys.stderr)
-        sys.exit(1)
-    design["bench"]["plusargs"].append(f"+test={test} +seed={seed}")
+if arguments.runs:
+    design["bench"]["plusargs"] = []
+    for run in arguments.runs:
+        test, colon, seed = run.partition(":")
+        if not test.isidentifier() or (colon and not seed.isdigit()):
+            print(f"FAIL bench run {run} is not TEST or TEST:SEED", file=sys.stderr)
+            sys.exit(1)
+        design["bench"]["plusargs"].append(f"+test={test}" + (f" +seed={seed}" if colon else ""))
 if arguments.plusarg:
     design["bench"]["plusargs"] = [" ".join([run] + arguments.plusarg) for run in design["bench"]["plusargs"]]
 if arguments.flow_sdc:
