@@ -149,11 +149,12 @@ if {[info exists ::env(NORTH_ROW)]} {
 }
 
 if {$north_row eq "centered"} {
-  # the control memory west and the term memories east, with the value memories between them facing the lane
-  # logic in the middle, so that their read data leaves toward it; each channel is as wide as its pin faces
+  # the lane group in the middle with the control memory between its value memories, which face it, and the term
+  # memories east; the value memories' read data then leaves toward the middle, and each channel is as wide as the
+  # pin faces that open into it
   set west_values [expr {([llength $lanes] + 1) / 2}]
   set row {}
-  foreach name [concat $control [lrange $lanes 0 [expr {$west_values - 1}]]] {
+  foreach name [concat [lrange $lanes 0 [expr {$west_values - 1}]] $control] {
     lappend row [list $name MY]
   }
   foreach name [concat [lrange $lanes $west_values end] $terms] {

@@ -99,4 +99,4 @@ from = ["u_config_path.u_engine.read_data*"]
 reason = "read data, held while acknowledge is high and taken under the synchronized acknowledge"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.769"
