@@ -76,11 +76,13 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/tdf.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early -j $(SIGNOFF_CORES)
 
-# views for chip integration, of both revisions
+# views for chip integration, of both revisions and the 1.3 GHz grade
 handoff:
 	$(MAKE) views
 	$(MAKE) final-sources synth-final
 	$(MAKE) final-views
+	$(MAKE) floorplan-def fast-sources synth-fast
+	$(MAKE) fast-eco-views
 
 # the whole sign-off of the routed layout, rebuilt from the RTL, then the own checks on it
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def

@@ -194,6 +194,25 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tdf.spef
 	cp $(TDF_ROOT)/constraints/*.sdc $(HANDOFF)/
 
+# the same views of the post-route repair's layout
+ECO_HANDOFF = $(TDF_ROOT)/build/handoff/$(FLOW_VARIANT)
+
+.PHONY: eco-views
+
+eco-views: eco
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/7_views.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/7_views.spef
+	grep -v "^set_driving_cell" $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/7_views.sdc
+	$(ECO_ORFS) CORNERS=slow ABSTRACT_SOURCE=7_views do-generate_abstract
+	$(ECO_ORFS) CORNERS=fast ABSTRACT_SOURCE=7_views do-generate_abstract
+	mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_HANDOFF)/tdf.gds
+	cp $(ECO_RESULTS)/tdf.lef $(ECO_HANDOFF)/tdf.lef
+	cp $(ECO_RESULTS)/tdf_slow.lib $(ECO_RESULTS)/tdf_fast.lib $(ECO_HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.v $(ECO_HANDOFF)/tdf.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_HANDOFF)/tdf.spef
+	cp $(TDF_ROOT)/constraints/tdf_fast_*.sdc $(ECO_HANDOFF)/
+
 # the base floorplan database, which the final revision starts from
 BASE_RESULTS = $(TDF_ROOT)/build/flow/results/asap7/tdf/base
 BASE_FLOORPLAN_DEF = $(BASE_RESULTS)/2_floorplan.def
@@ -242,7 +261,7 @@ FAST_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefile 
 	TDF_FLOORPLAN_DEF=$(FAST_START_DEF)
 
 FAST_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report views \
-	unit-image congestion-image class-report eco eco-report eco-class-report
+	unit-image congestion-image class-report eco eco-report eco-class-report eco-views
 
 .PHONY: $(addprefix fast-,$(FAST_TARGETS))
 
