@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan, and again by a second reading of both. Each
 finding below is a failing case that was worked through the plan. The plan was
 changed where the case held, and each change has a test or run that covers it.
-Cases 13 to 17 come from the second reading, and cases 18 to 25 from a review
-of the final revision's specification before its RTL.
+Cases 13 to 17 come from the second reading, cases 18 to 25 from a review
+of the final revision's specification before its RTL, and cases 26 to 35 from a
+review of the 1.3 GHz grade's limits and specification before its layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +228,90 @@ of the final revision's specification before its RTL.
      - It is synthesized again and laid out from the base floorplan database,
        with the outline, pins and macro places read from it.
      - final sign-off frozen check and the comparison of both routed layouts
+   * - 26
+     - The grade's limits scale the neighbor's delays with the period (346,
+       383 and 309 ps), where the statement of work gives 375, 415 and 335 ps,
+       so the scaled budgets give the block 29, 32 and 26 ps more.
+     - medium
+     - The grade's constraints keep 375, 415 and 335 ps, which also meet the
+       scaled limits.
+     - grade sign-off: sdc and slack checks; port classes of the class report
+   * - 27
+     - ``hdr_valid`` enables the input register's clock gate, whose clock runs
+       ahead of the registers', so the header input has less than its 394 ps
+       on that path (-1.6 ps at the clock tree stage of ``fast-01``, about
+       -31 ps at 375 ps).
+     - medium
+     - None in the RTL: the grade's netlist and layout give it +7.7 ps after
+       routing and repair at 375 ps on the flow's extraction (``fast-05``),
+       and +50.2 ps in the floorplan of ``fast-04``. Enabling the gate from
+       the ready register alone is the fallback.
+     - class report after routing; grade sign-off slack
+   * - 28
+     - Every class that closed at 833 ps loses 64 ps on the released netlist:
+       range compare -17.4 ps, S2 to S3 parse -12.7 ps, control counter
+       -16.5 ps. A register of the selected words does not help a path that
+       starts at a value memory, and one more stage changes the latency.
+     - high
+     - The grade's netlist is synthesized at 769 ps and the north row is
+       re-planned around the lane logic. No RTL change was needed.
+     - class reports of ``fast-01``, ``fast-02`` and ``fast-04``; grade
+       sign-off slack
+   * - 29
+     - A configuration read from a far north memory into the engine is a
+       one-cycle path across the die (-113.5 ps at the start of repair in
+       ``fast-01``).
+     - medium
+     - None in the RTL: the class of all memory reads keeps +38.0 ps after
+       routing and repair (``fast-05``).
+     - class report, macro read data; grade sign-off slack
+   * - 30
+     - The crossing bounds of one core period shrink to 769 ps.
+     - low
+     - None needed: the bundle is copied two core cycles after the request
+       is seen, and read data is taken two fabric cycles after the
+       acknowledge. The bounds that end on the bus side are tighter than they
+       need be and are kept at one core period for one rule.
+     - grade sign-off: crossings and constrained checks
+   * - 31
+     - The reset synchronizer, the running flag and the configuration wait
+       could count core cycles against fabric time.
+     - low
+     - None needed: all of them count core cycles, and the running flag stays
+       low for 2.77 fabric periods at 769 ps.
+     - bench core_reset and fabric_reset runs at 769 ps, with added seeds
+   * - 32
+     - More SLVT cells and a setup pass after the hold repair at global route
+       can take the few picoseconds of hold left at the fast corner.
+     - medium
+     - The post-route repair ends with a hold repair at a 10 ps margin on
+       the extracted routes.
+     - post-route repair log; grade sign-off hold at FF
+   * - 33
+     - Moving the north macros with the base's script changes the base's
+       rebuild and stops the final revision at its fixed macro places. The
+       macro check tests the row grid but not the M4 track grid, on which the
+       macro pins must sit.
+     - medium
+     - The grade's arrangement is a setting of the macro script, and the base
+       and final revisions keep theirs, which the final revision's fixed
+       macros confirm. The track grid is held by the script's placement
+       alone; the check was not extended (listed as a weakness).
+     - make signoff rebuilds base and final with the release figures; grade
+       sign-off macros and drc checks
+   * - 34
+     - At 769 ps the fabric edge moves 193 ps a fabric cycle against the core
+       edge, so the grade's runs meet crossing phases that no release run
+       met. The bench's rates are slices per cycle at 1.2 GHz.
+     - low
+     - The grade's bench runs a second seed of the config and fabric reset
+       tests in place of the second tunnels and random seeds (the sign-off
+       command takes at most 12 runs), and the grade's goal scales the random
+       mix by 1300/1200.
+     - grade bench, 12 runs at 769 ps; goals check
+   * - 35
+     - Dynamic power and drop rise by 1300/1200.
+     - low
+     - None needed: the final revision's 1.43% and 1.35% scale to about 1.55%
+       and 1.46% against 3%.
+     - grade sign-off ir check

@@ -566,3 +566,133 @@ commits: the control row with the lane off, the value row, and the control row
 with the new operator. Slices between the commits see the lane off, which the
 terms that use it must tolerate, or the traffic is moved to a free profile
 first.
+
+1.3 GHz grade
+-------------
+
+The grade ``tdf-fast`` is the final revision with the core clock at 769 ps
+(1.3 GHz) at the slow corner. It is a drop-in for the base in the same chip
+floorplan: the same die, core, pins, layers and pin order, the same function
+and configuration map, and the same latency in cycles. The fabric clock, the
+AHB-Lite budgets, scan shift at 10 ns, the clock uncertainties, the drop limit
+and the routing layers are those of the base. The grade's limits scale the
+neighbor pipeline's delays with the period (346, 383 and 309 ps). Its
+constraints keep the delays of 375, 415 and 335 ps that the statement of work
+gives, which are stricter, so the grade meets both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - core clock period
+     - 1.3 GHz
+     - 769 ps
+   * - cycle budget of a stage
+     - 769 ps less 25 ps uncertainty, 5% derate, flop clock-to-output and setup
+     - about 620 ps
+   * - header input budget
+     - 769 ps less the 375 ps input delay
+     - 394 ps to the input register and its clock gate
+   * - ``hdr_ready`` output budget
+     - 769 ps less the 415 ps output delay
+     - 354 ps from the ready register
+   * - verdict output budget
+     - 769 ps less the 335 ps output delay
+     - 434 ps from the verdict register
+   * - bound on each crossing and on ``core_rst_n``
+     - one core period, as at 1.2 GHz
+     - 769 ps
+   * - line rate at two passes
+     - one slice every two cycles, 650 Mpps at 1.3 GHz
+     - 595 Mpps needed
+   * - seeded random mix of one to three passes
+     - 565 Mpps at 1.2 GHz (run ``signoff-03``), the same slots per cycle
+     - 612 Mpps at 1.3 GHz
+
+The testbench counts slices per cycle and prints its rates at 1.2 GHz, so the
+grade's rates are its figures times 1300/1200. The bench runs with the core
+clock at 769 ps (``+period_ns=0.769``). At 769 ps the fabric edge moves 193 ps
+a fabric cycle against the core edge, where it moved 1 ps at 833 ps, so the
+grade's bench gives a second seed to the config and fabric reset runs in place
+of the second tunnels and random seeds.
+
+The grade is built from its own copy of the sources: the base RTL, the final
+revision's changes of ``eco/``, and the grade's own changes of ``eco/fast/``
+where a path class cannot close by floorplan and repair. It is synthesized
+against its constraints at 769 ps and laid out from the base floorplan
+database, whose outline, rows, tracks and pins it keeps. Its macro places are
+its own.
+
+The plan came from the final netlist placed and globally routed at 769 ps with
+the release flow and floorplan (run ``fast-01``), read at the slow corner with
+OCV and uncertainty. The fixes were then taken in one run (``fast-02``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Path class
+     - Slack, ``fast-01``
+     - Cause
+     - Fix
+   * - S7 lane compare from the value memories
+     - -25.5 ps
+     - 240 ps of read, 87 ps to bring the read data of a memory at the far
+       side of the north row to lane logic beside the key register, and 14
+       gate levels of the range compare
+     - the north row re-planned from the lane data flow (below), and the
+       netlist synthesized at 769 ps
+   * - S2 to S3 outer parse
+     - -8.5 ps
+     - 49 stages, synthesized for 833 ps
+     - the netlist synthesized at 769 ps
+   * - S5 front parse
+     - -8.1 ps
+     - synthesized for 833 ps
+     - the netlist synthesized at 769 ps
+   * - S7 from the S6 select flops
+     - above -25.5 ps
+     - the 24:1 word select and the range compare
+     - as the S7 class above
+   * - control counters' 32-bit increment
+     - +78.6 ps
+     - none needed
+     - none
+   * - ``hdr_valid`` to the input clock gate
+     - +20.3 ps at a 346 ps input delay
+     - ``hdr_valid`` enables the gate of the input register, whose clock runs
+       ahead of the registers'
+     - none at placement; at 375 ps it has 29 ps less, read again on the
+       grade's route
+   * - ``hdr_ready`` and verdict outputs
+     - +165.3 and +178.2 ps
+     - none needed
+     - none
+   * - macro inputs, setup and hold
+     - +65.4 and +15.0 ps
+     - none needed
+     - none
+   * - global route overflow
+     - 67 gcell edges
+     - the value memories' read data crossing the north macros on M6 to lane
+       logic beside the key register
+     - the north row re-planned (below)
+
+The final revision registers the lane selects in S6, so no lane logic is tied
+to the control memory any longer. The grade's north row therefore stands the
+control memory in the middle of the seven value memories, which face it, and
+the term memories at the east end. The value memories' read data then leaves
+toward the middle channels, where the control memory's also enters, and each
+channel is as wide as the pin faces that open into it (17.3 um a face). The
+lane logic itself is placed beside the key register at the west, where the
+shifter aligns the inner header to byte 0, so the read data still crosses to
+it below the north row rather than over the macros.
+
+The grade's layout ends with a post-route repair on the routed database (make
+target ``eco``), which repairs setup at a 5 ps margin and hold at a 10 ps margin
+on the extracted routes, legalizes only the cells that it adds or resizes,
+and routes again the nets whose pins it changed. Hold is repaired last there,
+because the flow's repair at global route runs setup again after its hold
+repair.
