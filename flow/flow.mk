@@ -256,12 +256,12 @@ $(FAST_START_DEF): $(BASE_FLOORPLAN_DEF) $(TDF_ROOT)/scripts/floorplan_def.py
 	$(TDF_ROOT)/scripts/floorplan_def.py $< -o $@
 
 FAST_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefile \
-	FLOW_WORK=$(FAST_DIR)/flow FLOW_VARIANT=fast \
+	FLOW_WORK=$(FAST_DIR)/flow FLOW_VARIANT=fast DOC_IMAGE_STEM=tdf_fast \
 	TDF_NETLIST=$(FAST_DIR)/synth/tdf.v TDF_SDC=$(FAST_DIR)/synth/tdf.sdc \
 	TDF_FLOORPLAN_DEF=$(FAST_START_DEF)
 
 FAST_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report views \
-	unit-image congestion-image class-report eco eco-report eco-class-report eco-views
+	unit-image congestion-image class-report eco eco-report eco-class-report eco-views doc-images
 
 .PHONY: $(addprefix fast-,$(FAST_TARGETS))
 
@@ -293,8 +293,10 @@ $(FLOW_WORK)/tdf_congestion.png: $(FLOW_RESULTS)/4_cts.def
 		> $(FLOW_LOGS)/congestion_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/congestion_image.log; exit 1; }
 	grep -A12 "GRT-0096" $(FLOW_LOGS)/congestion_image.log
 
-# a palette of 40 colours keeps each picture under 300 KB (ImageMagick)
+# a palette of 40 colours keeps each picture under 300 KB (ImageMagick); the grade's pictures take their own names
+DOC_IMAGE_STEM ?= tdf
+
 doc-images: $(FLOW_WORK)/tdf_units.png $(FLOW_WORK)/tdf_congestion.png
-	for image in tdf_units tdf_congestion tdf_congestion_m6; do \
-		magick $(FLOW_WORK)/$$image.png +dither -colors 40 -strip PNG8:$(TDF_ROOT)/doc/images/$$image.png || exit 1; \
+	for image in units congestion congestion_m6; do \
+		magick $(FLOW_WORK)/tdf_$$image.png +dither -colors 40 -strip PNG8:$(TDF_ROOT)/doc/images/$(DOC_IMAGE_STEM)_$$image.png || exit 1; \
 	done

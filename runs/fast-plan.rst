@@ -11,8 +11,9 @@ fast-01: the final netlist at 769 ps
 ------------------------------------
 
 The final revision's netlist (synthesized for 833 ps) in the release
-floorplan, with the grade's constraints, at the flow of commit ed128c4. The
-flow's repair at global route ended at -12.3 ps, from the read data of
+floorplan, with the grade's constraints and the flow scripts of commit
+80a86fd, at the scaled header budgets. The flow's repair at global route ended
+at -12.3 ps, from the read data of
 ``g_value[6]`` to ``u_lanes.s7_result[13]``. The worst path of the S7 class::
 
     478.4  478.4 ^ u_lanes.g_value[4].u_sram.u_macro/clk (fakeram_256x128)
