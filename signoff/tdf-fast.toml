@@ -1,6 +1,8 @@
 include = "signoff/tdf-fast.limits.toml"
 name = "tdf-fast"
 design = "build/fast/design.json"
+# the timing audit of the grade's 87,000 routed cells ran past its hour in two runs, so every time-out is doubled
+patience = 2
 
 [files]
 synth = "build/fast/synth/tdf.v"
