@@ -142,7 +142,7 @@ fast-routed-checks:
 # die, core and every signal pin of the routed grade against the base floorplan, which fixed them
 fast-compare:
 	mkdir -p $(FAST_CHECKS)
-	{ echo "# scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF:$(CURDIR)/%=%) $(FAST_ROUTED_DEF)"; \
+	{ echo "# written by make fast-compare: scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF:$(CURDIR)/%=%) $(FAST_ROUTED_DEF)"; \
 	  scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF) $(FAST_ROUTED_DEF); } > $(FAST_CHECKS)/base_compare.txt 2>&1; \
 	status=$$?; tail -3 $(FAST_CHECKS)/base_compare.txt; exit $$status
 

@@ -5,7 +5,8 @@ The chip carries eight ``tdf`` blocks, one for each 400GbE port. Each is a
 hard macro with its own header, verdict and AHB-Lite ports, and shares only the
 clocks, resets, supplies and scan control with its neighbors. ``make handoff``
 writes the views of each revision to ``build/handoff/base`` and
-``build/handoff/final``.
+``build/handoff/final``, and those of the 1.3 GHz grade to
+``build/handoff/fast``.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,24 @@ the layouts of the sign-off run ``signoff-03`` it found the same die (0, 0 to
 368.123, 186.222 um), the same core and the same 1,325 pin shapes: 1,155 on
 the south edge on M5 and M7, 136 on the west edge on M4 and M6, and 34 supply
 shapes on M9.
+
+1.3 GHz grade
+-------------
+
+The grade ``tdf-fast`` is the final revision with ``core_clk`` at 769 ps. It
+drops into the same chip floorplan: the same die, core, pins, layers and pin
+order (``runs/fast-outline.txt``), the same function, configuration map and
+latency in cycles. Only its north macros stand elsewhere, which the chip does
+not see. Its views come from the layout after the post-route repair, and its
+constraints are ``tdf_fast_func.sdc``, ``tdf_fast_shift.sdc``,
+``tdf_fast_interfaces.sdc`` and ``tdf_fast_layout.sdc``. They keep the
+neighbor's delays of 375, 415 and 335 ps, which the grade meets, though its
+limits would allow 346, 383 and 309 ps. Each crossing and the core reset are
+bounded by one core period, 769 ps.
+
+The clock to output at ``verdict_valid`` is about 610 ps at SS and 351 ps at
+FF in the grade's views of run ``fast-05``, whose layout ``signoff-06``
+rebuilt, the clock insertion included. At the typical corner
+the workload run at 769 ps takes 160.2 mW, and the static drop is 1.57% on
+VDD and 1.58% on VSS (run ``signoff-06``), with the macros at the same
+estimates as above.
