@@ -696,3 +696,8 @@ on the extracted routes, legalizes only the cells that it adds or resizes,
 and routes again the nets whose pins it changed. Hold is repaired last there,
 because the flow's repair at global route runs setup again after its hold
 repair.
+
+At sign-off the S2 to S3 outer parse is the grade's worst setup path, at
++11.1 ps, with the ``hdr_valid`` enable of the input clock gate at +13.6 ps,
+and hold at the fast corner keeps +13.0 ps (run ``signoff-06``). No RTL change
+was needed, so ``eco/fast/`` holds no patch.
