@@ -46,3 +46,7 @@ fast-03,80a86fd,global route,,,,30,,,,trial setting not committed: fast-02 with 
 fast-04,80a86fd,post-route repair,23.8,0,12.6,55,0,,44.44,port delays 375/415/335 ps; netlist 50922 cells; overflow 52 after repair; repair added 3426 hold buffers; SLVT 22.1% of 86907
 fast-05,8dec024,post-route repair,6.6,0,13.2,29,0,,,control memory in the middle of the value memories; overflow 18 after repair; repair resized 3 cells for setup and added 3381 hold buffers
 fast-06,8dec024,global route,,,,58,,,,trial arrangement not committed: value memories west above the lane logic; overflow 42 after repair; dropped
+signoff-05,92b831f,whole sign-off grade,,,,,,,,clean make signoff-fast --record with the control memory west; SIGNOFF FAIL: power and drop named the workload run without its clock; the four checks of the func SS timing audit timed out after 60 minutes; slack passed
+signoff-06,8dec024,whole sign-off grade,11.1,0,13.0,29,0,11223,44.44,clean make signoff-fast --record; SIGNOFF FAIL only on the four audit checks (time-out); 25 passed; IR 1.57/1.58%; 160.2 mW; own checks pass; record written
+signoff-07,23b7568,whole sign-off grade,,,,,,,,clean make signoff-fast with --record and --release together; refused by the sign-off command (record in a run of its own); stopped
+equiv-fast,b0da72d,equivalence grade,,,,,,,,grade netlist (50922 cells with macros) proved equal to its RTL: EQUIVALENT (exit 0) with scan_en and scan_mode held at 0
