@@ -50,3 +50,5 @@ signoff-05,92b831f,whole sign-off grade,,,,,,,,clean make signoff-fast --record 
 signoff-06,8dec024,whole sign-off grade,11.1,0,13.0,29,0,11223,44.44,clean make signoff-fast --record; SIGNOFF FAIL only on the four audit checks (time-out); 25 passed; IR 1.57/1.58%; 160.2 mW; own checks pass; record written
 signoff-07,23b7568,whole sign-off grade,,,,,,,,clean make signoff-fast with --record and --release together; refused by the sign-off command (record in a run of its own); stopped
 equiv-fast,b0da72d,equivalence grade,,,,,,,,grade netlist (50922 cells with macros) proved equal to its RTL: EQUIVALENT (exit 0) with scan_en and scan_mode held at 0
+signoff-08,23b7568,release sign-off base and final,43.2,0,8.4,11,0,10670,44.05,clean make signoff --release; SIGNOFF PASS tdf (29) with record; tdf-final stopped by the out-of-memory killer after 20 checks passed (slack +46.6 and +5.2 ps as released); own checks of both pass
+signoff-09,29d361a,release sign-off grade,11.1,0,13.0,29,0,11223,44.44,clean make signoff-fast --release; 29 of 30 checks pass; record fails on four audit figures that signoff-06 did not write; the 17 recorded figures equal; own checks pass
