@@ -127,7 +127,7 @@ the traffic between the west half and the east half crosses the middle over
 and beside ``g_fifo[2]``.
 
 fast-05 and fast-06: the control memory, then the value memories, moved
-----------------------------------------------------------------------
+-----------------------------------------------------------------------
 
 Two north rows were tried on the fast-04 netlist, judged at global route.
 
