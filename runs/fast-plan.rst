@@ -1,5 +1,5 @@
-fast-01 to fast-03: planning the 1.3 GHz grade at global route
-=============================================================
+fast-01 to fast-06: planning and routing the 1.3 GHz grade
+==========================================================
 
 Each run was taken to global route with the flow's own repair, then read by
 path class at the slow corner in ``func`` with OCV, uncertainty and the global
@@ -105,7 +105,7 @@ gcell edges, then 27 after repair, with the tightest area moved to
 the macro, not by cells at its face, so the change was dropped.
 
 fast-04: the grade at the statement of work's port delays, routed and repaired
------------------------------------------------------------------------------
+------------------------------------------------------------------------------
 
 The constraints moved to the statement of work's port delays (375, 415 and
 335 ps), and the netlist was synthesized again against them (50,922 cells,
