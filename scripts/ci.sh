@@ -1,47 +1,74 @@
 #!/usr/bin/env bash
+# The checks that every landing runs (make ci). Three independent lanes run side by side on the 15 cores of
+# the build machine: the base revision's testbench, coverage and mutants; the testbenches of the final
+# revision and the 1.3 GHz grade; and the chain from lint through synthesis, placement and the early
+# sign-off. Within a lane the steps run in order. Every step's result is written to build/ci/results.txt,
+# and make ci fails if any step failed or any lane ended without writing all of its steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+results=build/ci/results.txt
+: > "$results"
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee -a "$results"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -15 "build/ci/$name.log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+      tail -15 "build/ci/$name.log" | sed 's/^/      /'
+    } | tee -a "$results"
   fi
 }
 
-step lint make lint
-step model make model-test
-step bench signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
-step final-bench bash -c "make final-sources && signoff run signoff/tdf-final.toml --only lock,design,bench --out build/signoff/ci-final -j 8"
-step fast-bench bash -c "make fast-sources && signoff run signoff/tdf-fast.toml --only lock,design,bench --out build/signoff/ci-fast -j 8"
-step reset-xcheck make reset-xcheck
-step reset-xcheck-case make reset-xcheck-case
-step synthesis make synth
-step slvt make check-slvt
-step slvt-case make check-slvt-case
-step equivalence make equivalence
-step placement make place place-def place-netlist
-step floorplan make check-floorplan
-step floorplan-bad-case make check-floorplan-case
-step utilization make check-utilization
-step utilization-case make check-utilization-case
-step outline-compare-case make outline-compare-case
-step script-cases make script-cases
-step scan-shift make scan-shift
-step scan-shift-case make scan-shift-case
-step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 8
+# threads: 6 for the base bench, 4 for the other two benches, and the flow's 8 for placement, where the
+# benches are mostly through
+bench_lane() {
+  step bench signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
+}
 
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+revision_lane() {
+  step final-bench bash -c "make final-sources && signoff run signoff/tdf-final.toml --only lock,design,bench --out build/signoff/ci-final -j 4"
+  step fast-bench bash -c "make fast-sources && signoff run signoff/tdf-fast.toml --only lock,design,bench --out build/signoff/ci-fast -j 4"
+}
+
+layout_lane() {
+  step lint make lint
+  step model make model-test
+  step reset-xcheck make reset-xcheck
+  step reset-xcheck-case make reset-xcheck-case
+  step synthesis make synth
+  step slvt make check-slvt
+  step slvt-case make check-slvt-case
+  step equivalence make equivalence
+  step placement make place place-def place-netlist
+  step floorplan make check-floorplan
+  step floorplan-bad-case make check-floorplan-case
+  step utilization make check-utilization
+  step utilization-case make check-utilization-case
+  step outline-compare-case make outline-compare-case
+  step script-cases make script-cases
+  step scan-shift make scan-shift
+  step scan-shift-case make scan-shift-case
+  step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 6
+}
+
+bench_lane & bench_pid=$!
+revision_lane & revision_pid=$!
+layout_lane & layout_pid=$!
+lanes_ok=1
+for pid in $bench_pid $revision_pid $layout_pid; do
+  wait "$pid" || lanes_ok=0
+done
+
+expected=21
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "ci: $passed passed, $failed failed, of $expected steps"
+if [ "$lanes_ok" -ne 1 ] || [ "$failed" -ne 0 ] || [ "$passed" -ne "$expected" ]; then
+  [ "$((passed + failed))" -ne "$expected" ] && echo "ci: $((expected - passed - failed)) steps wrote no result"
+  exit 1
+fi
