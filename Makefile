@@ -233,3 +233,15 @@ script-cases:
 	grep "FAIL ../elsewhere/tdf_extra.sv lies outside" $(CHECKS_DIR)/scripts/design.log
 	scripts/final_design.py design.json build/fast/src --runs tunnels:three > $(CHECKS_DIR)/scripts/run.log 2>&1; test $$? -eq 1
 	grep "FAIL bench run tunnels:three is not TEST or TEST:SEED" $(CHECKS_DIR)/scripts/run.log
+	scripts/channel_report.py tests/cases/floorplan_no_macro.def --lef '$(CHANNEL_LEFS)' > $(CHECKS_DIR)/scripts/channel.log 2>&1; test $$? -eq 1
+	grep "channel report: .* lacks UNITS, COMPONENTS or ROW lines" $(CHECKS_DIR)/scripts/channel.log
+
+# rows and cells in the channels of the north macro row of a placed layout, and in the band below it; for
+# the grade: make channel-report CHANNEL_DEF=build/fast/flow/results/asap7/tdf/fast/3_place.def
+CHANNEL_DEF ?= $(FLOW_RESULTS)/3_place.def
+CHANNEL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef
+
+.PHONY: channel-report
+
+channel-report:
+	scripts/channel_report.py $(CHANNEL_DEF) --lef '$(CHANNEL_LEFS)' --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef

@@ -7,7 +7,9 @@ finding below is a failing case that was worked through the plan. The plan was
 changed where the case held, and each change has a test or run that covers it.
 Cases 13 to 17 come from the second reading, cases 18 to 25 from a review
 of the final revision's specification before its RTL, and cases 26 to 35 from a
-review of the 1.3 GHz grade's limits and specification before its layout runs.
+review of the 1.3 GHz grade's limits and specification before its layout runs,
+and case 36 from a reading of the grade's placement and congestion pictures
+for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +317,20 @@ review of the 1.3 GHz grade's limits and specification before its layout runs.
      - None needed: the final revision's 1.43% and 1.35% scale to about 1.55%
        and 1.46% against 3%.
      - grade sign-off ir check
+   * - 36
+     - The grade starts from the base floorplan's DEF, whose rows were cut
+       around the base's north macros. The grade places its north macros
+       elsewhere and cuts the rows again, so where a base macro stood no row
+       is left: three of the grade's north channels (x 66.9 to 85.3, 172.1 to
+       207.7 and 294.6 to 312.9 um) have no row above their mouths, and three
+       more only part of theirs, about 5,260 um2 (8% of the core) less room
+       for cells than the grade's macros leave, while the band below the north
+       row is the most congested area of the die.
+     - medium
+     - Open, listed: the release inputs stay as signed off. The floorplan
+       DEF that the grade starts from keeps die, core, tracks and pins; its
+       rows can be made anew from the core before the grade's macros cut
+       them, which changes no frozen item. The start utilization check counts
+       the core area, not the rows, and did not see it.
+     - make channel-report on the grade's placement (signoff-10's build):
+       run record ``fast-channels``

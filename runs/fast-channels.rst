@@ -1,0 +1,73 @@
+fast-channels: rows and cells in the grade's north channels
+============================================================
+
+The grade's placement picture and its congestion map (``doc/images/
+tdf_fast_units.png`` and ``tdf_fast_congestion.png``, drawn again from the
+build of run ``signoff-10`` and equal to the committed files byte for byte)
+were read against each other. Three channels of the north row carry no cell,
+while the band below the north row is the most congested area of the die.
+``make channel-report`` (``scripts/channel_report.py``) counted the rows and
+cells of each channel on the placed grade of that build (fresh clone of
+76fe10c, ``build/fast/flow/results/asap7/tdf/fast/3_place.def``), above the
+12 um soft mouth of each channel (y 111.36 to 183.36 um)::
+
+   # channels of the north row (10 fakeram_256x128, y 99.36 to 183.36 um), counted above y 111.36 um
+              channel, x um   width    row um  of full  cells  density
+          2.16 to    15.17   13.01    2926.9    84.3%     66     0.5%
+         31.89 to    50.22   18.33    3806.4    77.9%   1632    18.2%
+         66.94 to    85.27   18.33       0.0     0.0%      0     0.0%
+        101.99 to   120.31   18.33    3806.4    77.9%   2733    23.9%
+        137.03 to   155.36   18.33    2350.1    48.1%   1482    12.9%
+        172.08 to   207.74   35.66       0.0     0.0%      0     0.0%
+        224.46 to   242.78   18.33    2090.6    42.8%   1530    12.7%
+        259.50 to   277.83   18.33    3806.4    77.9%   1753    21.6%
+        294.55 to   312.88   18.33       0.0     0.0%      0     0.0%
+        329.60 to   347.92   18.33    3546.8    72.6%    485     6.7%
+   # band below the mouths, y 47.36 to 87.36 um
+          2.16 to    42.16   3281 cells   32.4%
+         42.16 to    82.16   3209 cells   27.7%
+         82.16 to   122.16   3819 cells   35.8%
+        122.16 to   162.16   3048 cells   26.7%
+        162.16 to   202.16   3468 cells   24.8%
+        202.16 to   242.16   1989 cells   16.8%
+        242.16 to   282.16   3688 cells   32.9%
+        282.16 to   322.16   2904 cells   29.4%
+        322.16 to   362.16   2164 cells   25.5%
+
+The same report on the routed base and final layouts (run ``signoff-11``'s
+build) gives each of their six wide channels 6,848.5 um of rows (86.4% of the
+channel, the rest being the 2 um row halo at each macro).
+
+What the reading shows
+----------------------
+
+* The empty channels have no rows. The grade starts from the base floorplan's
+  DEF (``scripts/floorplan_def.py``), which keeps the rows as the base cut
+  them around its own north macros, whose pairs stood at x 61.6 to 96.1,
+  172.2 to 206.6 and 282.8 to 317.2 um. The grade's macro
+  script then places its north row elsewhere and cuts the rows again around
+  the new places, so a channel of the grade that lies where a base macro stood
+  keeps no row. Two more channels (x 137.0 to 155.4 and 224.5 to 242.8 um)
+  keep only part of theirs, and one (x 329.6 to 347.9 um) nearly all.
+* Counted against rows cut only around the grade's macros (3,806.4 um in
+  each 18.33 um channel, about 8,450 um in the 35.66 um one), the grade has
+  about 19,500 um of rows less above the mouths: about 5,260 um2, 8% of the
+  core's 66,105.7 um2. The start utilization (44.44%) counts the core area,
+  so it did not show this.
+* In the congestion map of all layers, read by the picture's colour scale,
+  the three row-less channels are at about 20 to 45% of their capacity, the
+  middle one (x 172 to 208 um) the widest of them, while the band from y 60
+  to 99 um below the north row is at 90 to 100%; 14 of the grade's 18
+  overflowing gcell edges lie on the vertical line x = 202 um from y 55 to
+  88 um and at ``g_fifo[2]`` (run record ``fast-plan``). The row-less
+  channels' tracks carry only wires that pass through them.
+* Cells that could stand there: the configuration and AHB logic (which
+  fills the channels at x 31.9 to 50.2 and 102.0 to 120.3 um) and the S1 to
+  S5 loop and outer parser cells of the middle band, about 2,000 to 3,800 a
+  40 um column. With rows in the three channels the placer has about 8% more
+  room north of the band where the overflow lies.
+* Lead for a later job, not run here: write the grade's start DEF with its
+  rows made anew from the core area (or remake them in the tap cell script
+  before ``cut_rows``), which changes neither die, core, tracks nor pins, the
+  items that the grade's frozen check compares, and judge the overflow and the
+  S2-S3 setup at global route. Design review case 36 lists it.
