@@ -52,3 +52,8 @@ signoff-07,23b7568,whole sign-off grade,,,,,,,,clean make signoff-fast with --re
 equiv-fast,b0da72d,equivalence grade,,,,,,,,grade netlist (50922 cells with macros) proved equal to its RTL: EQUIVALENT (exit 0) with scan_en and scan_mode held at 0
 signoff-08,23b7568,release sign-off base and final,43.2,0,8.4,11,0,10670,44.05,clean make signoff --release; SIGNOFF PASS tdf (29) with record; tdf-final stopped by the out-of-memory killer after 20 checks passed (slack +46.6 and +5.2 ps as released); own checks of both pass
 signoff-09,29d361a,release sign-off grade,11.1,0,13.0,29,0,11223,44.44,clean make signoff-fast --release; 29 of 30 checks pass; record fails on four audit figures that signoff-06 did not write; the 17 recorded figures equal; own checks pass
+signoff-10,76fe10c,whole sign-off grade,11.1,0,13.0,29,0,11223,44.44,clean make signoff-fast --record with the doubled time-outs; all 21 figures written (four audit figures added; the other 17 equal to the last digit); 29 passed and record failed only on the pending row tdf-fast:record that nothing failed under (removed); own checks pass; 1 h 43 min; pair peak 43.9 GB
+signoff-11,76fe10c,release sign-off final,46.6,0,5.2,38,0,10939,44.42,clean make layouts then signoff --release of tdf-final beside signoff-10; SIGNOFF PASS 30 with record; release 1.0 figures to the last digit; own checks pass; 1 h 44 min
+ci-03,76fe10c,CI dry run,,,,,,,,fresh clone with the three-lane scripts/ci.sh as root with an empty HOME; 21 of 21 steps in 603 s beside the end of signoff-10
+fast-channels,76fe10c,channel report grade,,,,,,,,make channel-report on the grade's placement of signoff-10: three north channels without rows (base rows kept in the start DEF); about 5260 um2 less room
+signoff-12,6e1818d,release sign-off grade,,,,,,,,clean make signoff-fast --release; stopped when the machine was shut down before the sign-off ended; counted neither as passed nor as failed
