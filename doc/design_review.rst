@@ -333,4 +333,6 @@ for release 1.1.
        them, which changes no frozen item. The start utilization check counts
        the core area, not the rows, and did not see it.
      - make channel-report on the grade's placement (signoff-10's build):
-       run record ``fast-channels``
+       run record ``fast-channels``; trial ``fast-rows`` to global route
+       with rows made anew (same record): setup met at +9.9 ps against
+       -25.3 ps, overflow 16 against 18 gcell edges, not routed

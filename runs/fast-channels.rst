@@ -71,3 +71,61 @@ What the reading shows
   before ``cut_rows``), which changes neither die, core, tracks nor pins, the
   items that the grade's frozen check compares, and judge the overflow and the
   S2-S3 setup at global route. Design review case 36 lists it.
+
+Trial fast-rows: rows made anew before the grade's macros cut them
+-----------------------------------------------------------------
+
+A trial, not a release input: ``runs/fast-rows.patch`` adds to
+``flow/tapcell.tcl`` a step that, when ``TDF_REMAKE_ROWS=1`` is set, destroys
+the start DEF's rows and makes one row of the full core width at each row
+height (673 rows of 6,737 sites) before ``cut_rows`` cuts them around the
+grade's macros. Die, core, tracks and pins stay as they are. Two fresh
+clones of commit 11bdb91, each with an empty build folder, ran
+``make synth floorplan-def fast-sources synth-fast`` and then
+``make fast-global-route``, one unchanged (``fast-rows-base``) and one with
+the patch applied and ``TDF_REMAKE_ROWS=1`` (``fast-rows``); both ran beside
+the sign-off run ``signoff-13`` on eight threads, in about 4 minutes each.
+The unchanged clone repeated the grade's flow figures of ``signoff-10``'s
+build (6,316 and then 8 hold buffers, 18 gcell edges over capacity).
+
+``make channel-report`` on the trial's placement gives every channel its
+full rows (3,806.4 um in each 18.33 um channel, 8,434.5 um in the 35.66 um
+one) and puts 4,259 cells in the middle channel (x 172.1 to 207.7 um), 1,379
+in the one at x 66.9 to 85.3 um and 387 in the one at x 294.6 to 312.9 um,
+all three empty before. At global route, on the flow's own estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - unchanged (``fast-rows-base``)
+     - rows made anew (``fast-rows``)
+   * - gcell edges over capacity, first route / after repair
+     - 29 / 18
+     - 27 / 16
+   * - share of the die above 100% of what detailed routing can fill
+     - 10.1%
+     - 8.8%
+   * - wire length
+     - 1,522,419 um
+     - 1,494,078 um
+   * - setup before repair: worst slack, endpoints failing
+     - -92.3 ps, 283
+     - -86.3 ps, 154
+   * - setup after repair: worst slack
+     - -25.3 ps (the input clock gate's enable)
+     - +9.9 ps, none failing
+   * - cells resized / buffers added by setup repair
+     - 14,262 / 1,798
+     - 8,150 / 710
+   * - endpoints under the 14 ps hold margin / hold buffers
+     - 2,997 / 6,324
+     - 2,513 / 5,419
+
+The rows remove a fifth of the setup repair's work and meet setup at global
+route where the released grade does not, and take away 905 hold buffers;
+the overflow falls by only two gcell edges, so the channels' rows are not the
+whole cause of the overflow at x = 202 um. The trial did not route, run the
+post-route repair or sign off; its figures are the flow's estimates at
+global route, and it stays a lead for the later job that re-plans the
+grade (design review case 36).

@@ -57,3 +57,5 @@ signoff-11,76fe10c,release sign-off final,46.6,0,5.2,38,0,10939,44.42,clean make
 ci-03,76fe10c,CI dry run,,,,,,,,fresh clone with the three-lane scripts/ci.sh as root with an empty HOME; 21 of 21 steps in 603 s beside the end of signoff-10
 fast-channels,76fe10c,channel report grade,,,,,,,,make channel-report on the grade's placement of signoff-10: three north channels without rows (base rows kept in the start DEF); about 5260 um2 less room
 signoff-12,6e1818d,release sign-off grade,,,,,,,,clean make signoff-fast --release; stopped when the machine was shut down before the sign-off ended; counted neither as passed nor as failed
+fast-rows-base,11bdb91,global route grade trial,-25.3,-25.3,14.0,18,,,,fresh clone; make fast-global-route unchanged as the reference of fast-rows: 283 setup endpoints at -92.3 ps before repair; 2997 hold endpoints and 6324 hold buffers; 10.1% of the die above capacity
+fast-rows,11bdb91,global route grade trial,9.9,0,14.0,16,,,,fresh clone with runs/fast-rows.patch and TDF_REMAKE_ROWS=1 (rows made anew over the core before cut_rows); not a release input: 154 setup endpoints at -86.3 ps before repair; 2513 hold endpoints and 5419 hold buffers; 8.8% of the die above capacity
