@@ -335,4 +335,5 @@ for release 1.1.
      - make channel-report on the grade's placement (signoff-10's build):
        run record ``fast-channels``; trial ``fast-rows`` to global route
        with rows made anew (same record): setup met at +9.9 ps against
-       -25.3 ps, overflow 16 against 18 gcell edges, not routed
+       -25.3 ps, overflow 16 against 18 gcell edges; routed, the timing
+       check alone gave setup +26.2 ps against +11.1 ps

@@ -122,10 +122,43 @@ all three empty before. At global route, on the flow's own estimates:
      - 2,997 / 6,324
      - 2,513 / 5,419
 
+The trial's clone then ran ``TDF_REMAKE_ROWS=1 make fast-layout`` (detailed
+route and the post-route repair, about 6 minutes) and the sign-off
+command's timing check alone on that layout (``signoff run
+signoff/tdf-fast.toml --only slack -j 4`` with an output folder of its own,
+18 minutes), beside ``signoff-13``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after routing
+     - released grade (``signoff-10``'s build)
+     - rows made anew (``fast-rows``)
+   * - flow, before the post-route repair: setup worst at SS
+     - under the 5 ps margin (5 endpoints, 3 cells resized)
+     - +18.6 ps, no setup repair
+   * - flow, before the post-route repair: hold endpoints under the 10 ps
+       margin, worst at FF
+     - 20, +6.4 ps
+     - 10, +7.6 ps
+   * - post-route repair: hold buffers, resized cells, nets routed again
+     - 3,381, 1,024, 8,046
+     - 2,858, 250, 6,141
+   * - router violations after the repair
+     - 0
+     - 0
+   * - sign-off ``slack`` check: setup and hold worst
+     - +11.056 ps, +13.026 ps (all 30 checks)
+     - +26.241 ps, +12.153 ps (36 of 36 items; the other checks not run)
+
 The rows remove a fifth of the setup repair's work and meet setup at global
 route where the released grade does not, and take away 905 hold buffers;
 the overflow falls by only two gcell edges, so the channels' rows are not the
-whole cause of the overflow at x = 202 um. The trial did not route, run the
-post-route repair or sign off; its figures are the flow's estimates at
-global route, and it stays a lead for the later job that re-plans the
-grade (design review case 36).
+whole cause of the overflow at x = 202 um. After routing the trial gains 15 ps of
+setup at sign-off (+26.2 against +11.1 ps) and loses 0.9 ps of hold; its
+post-route hold repair is still large (2,858 buffers for 10 endpoints), so
+the rows do not cure the late hold repair, which stays an item of its own.
+Only the sign-off command's timing check ran on the trial: its other 32
+checks, the record and the own checks did not, and it is not signed off. It
+stays a lead for the later job that re-plans the grade (design review case
+36).
