@@ -158,7 +158,7 @@ whole cause of the overflow at x = 202 um. After routing the trial gains 15 ps o
 setup at sign-off (+26.2 against +11.1 ps) and loses 0.9 ps of hold; its
 post-route hold repair is still large (2,858 buffers for 10 endpoints), so
 the rows do not cure the late hold repair, which stays an item of its own.
-Only the sign-off command's timing check ran on the trial: its other 32
+Only the sign-off command's timing check ran on the trial: its other
 checks, the record and the own checks did not, and it is not signed off. It
 stays a lead for the later job that re-plans the grade (design review case
 36).
