@@ -61,3 +61,4 @@ fast-rows-base,11bdb91,global route grade trial,-25.3,-25.3,14.0,18,,,,fresh clo
 fast-rows,11bdb91,global route grade trial,9.9,0,14.0,16,,,,fresh clone with runs/fast-rows.patch and TDF_REMAKE_ROWS=1 (rows made anew over the core before cut_rows); not a release input: 154 setup endpoints at -86.3 ps before repair; 2513 hold endpoints and 5419 hold buffers; 8.8% of the die above capacity
 fast-rows-route,11bdb91,routed grade trial,26.2,0,12.2,,0,,,fresh clone with runs/fast-rows.patch: TDF_REMAKE_ROWS=1 make fast-layout then signoff run --only slack (36 of 36 items; other checks not run; not signed off); post-route repair 2858 hold buffers and 250 resized cells for 10 endpoints; released grade +11.056 and +13.026 ps
 signoff-13,6e1818d,release sign-off grade,11.1,0,13.0,29,0,11223,44.44,clean make signoff-fast --release (repeat of the stopped signoff-12); SIGNOFF PASS 30 with record 23 of 23; figures equal to the record to the last digit; own checks pass; 1 h 35 min; largest process 10.2 GB; machine peak 28.8 GB beside the fast-rows trials
+ci-04,7de3ea6,CI dry run,,,,,,,,fresh clone of main as root with an empty HOME: .ci/run passed 21 of 21 steps in 891 s (14 min 51 s) on an idle machine
