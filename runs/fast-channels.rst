@@ -66,7 +66,7 @@ What the reading shows
   S5 loop and outer parser cells of the middle band, about 2,000 to 3,800 a
   40 um column. With rows in the three channels the placer has about 8% more
   room north of the band where the overflow lies.
-* Lead for a later job, not run here: write the grade's start DEF with its
+* Candidate fix for a later job, not run here: write the grade's start DEF with its
   rows made anew from the core area (or remake them in the tap cell script
   before ``cut_rows``), which changes neither die, core, tracks nor pins, the
   items that the grade's frozen check compares, and judge the overflow and the
@@ -160,5 +160,5 @@ post-route hold repair is still large (2,858 buffers for 10 endpoints), so
 the rows do not cure the late hold repair, which stays an item of its own.
 Only the sign-off command's timing check ran on the trial: its other
 checks, the record and the own checks did not, and it is not signed off. It
-stays a lead for the later job that re-plans the grade (design review case
+stays a candidate fix for the later job that re-plans the grade (design review case
 36).
