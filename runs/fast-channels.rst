@@ -66,7 +66,8 @@ What the reading shows
   S5 loop and outer parser cells of the middle band, about 2,000 to 3,800 a
   40 um column. With rows in the three channels the placer has about 8% more
   room north of the band where the overflow lies.
-* Candidate fix for a later job, not run here: write the grade's start DEF with its
+* Candidate fix for a later job (run as the trial below, not as a release
+  input): write the grade's start DEF with its
   rows made anew from the core area (or remake them in the tap cell script
   before ``cut_rows``), which changes neither die, core, tracks nor pins, the
   items that the grade's frozen check compares, and judge the overflow and the
