@@ -138,6 +138,7 @@ fast-routed-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_ROUTED_NETLIST) SCAN_CHAINS=$(FAST_RESULTS)/scan_chains.txt CHECKS_DIR=$(FAST_CHECKS)
 	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(FAST_ROUTED_NETLIST) XCHECK_DIR=$(FAST_CHECKS)/xcheck
 	$(MAKE) outline-dump OUTLINE_DEF=$(FAST_ROUTED_DEF) CHECKS_DIR=$(FAST_CHECKS)
+	$(MAKE) channel-check CHANNEL_CHECK_DEF=$(FAST_ROUTED_DEF)
 
 # die, core and every signal pin of the routed grade against the base floorplan, which fixed them
 fast-compare:
@@ -235,13 +236,24 @@ script-cases:
 	grep "FAIL bench run tunnels:three is not TEST or TEST:SEED" $(CHECKS_DIR)/scripts/run.log
 	scripts/channel_report.py tests/cases/floorplan_no_macro.def --lef '$(CHANNEL_LEFS)' > $(CHECKS_DIR)/scripts/channel.log 2>&1; test $$? -eq 1
 	grep "channel report: .* lacks UNITS, COMPONENTS or ROW lines" $(CHECKS_DIR)/scripts/channel.log
+	scripts/channel_report.py tests/cases/channel_rows_released.def --lef '$(CHANNEL_LEFS)' --lef $(CHANNEL_MACRO_LEF) --check > $(CHECKS_DIR)/scripts/channel_rows_released.log 2>&1; test $$? -eq 1
+	test "$$(grep -c '^FAIL channel' $(CHECKS_DIR)/scripts/channel_rows_released.log)" -eq 6
+	scripts/channel_report.py tests/cases/channel_rows_remade.def --lef '$(CHANNEL_LEFS)' --lef $(CHANNEL_MACRO_LEF) --check > $(CHECKS_DIR)/scripts/channel_rows_remade.log 2>&1
+	grep "^channel check: every channel" $(CHECKS_DIR)/scripts/channel_rows_remade.log
 
 # rows and cells in the channels of the north macro row of a placed layout, and in the band below it; for
 # the grade: make channel-report CHANNEL_DEF=build/fast/flow/results/asap7/tdf/fast/3_place.def
 CHANNEL_DEF ?= $(FLOW_RESULTS)/3_place.def
 CHANNEL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef
+CHANNEL_MACRO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-.PHONY: channel-report
+.PHONY: channel-report channel-check
 
 channel-report:
-	scripts/channel_report.py $(CHANNEL_DEF) --lef '$(CHANNEL_LEFS)' --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+	scripts/channel_report.py $(CHANNEL_DEF) --lef '$(CHANNEL_LEFS)' --lef $(CHANNEL_MACRO_LEF)
+
+# the routed grade: every channel between two north macros must hold the rows that its macros leave
+CHANNEL_CHECK_DEF ?= $(FAST_ROUTED_DEF)
+
+channel-check:
+	scripts/channel_report.py $(CHANNEL_CHECK_DEF) --lef '$(CHANNEL_LEFS)' --lef $(CHANNEL_MACRO_LEF) --check

@@ -44,6 +44,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export CHANNEL_MOUTH_DEPTH = 12
 export TAPCELL_TCL = $(TDF_FLOW_DIR)/tapcell.tcl
+# the grade's rows are made anew over the core, since the base's rows are cut where the base's north macros stood
+ifeq ($(FLOW_VARIANT),fast)
+export TAPCELL_TCL = $(TDF_FLOW_DIR)/remake_rows.tcl
+endif
 export PDN_TCL = $(TDF_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TDF_FLOW_DIR)/check_floorplan_stage.tcl
 

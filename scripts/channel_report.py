@@ -18,6 +18,10 @@ parser.add_argument("--lef", action="append", required=True, help="LEF file or g
 parser.add_argument("--macro", default="fakeram_256x128", help="master of the north row's macros")
 parser.add_argument("--mouth-um", type=float, default=12.0, help="depth of the channels' soft mouth below the row")
 parser.add_argument("--band-um", type=float, default=40.0, help="height of the band below the mouth")
+parser.add_argument("--halo-um", type=float, default=2.0, help="row halo at each side of a macro")
+parser.add_argument("--check", action="store_true",
+                    help="exit 1 if a channel between two north macros holds less than the rows its macros and halos leave")
+parser.add_argument("--extract", metavar="DEF", help="write the rows and macros of the north row alone to DEF, as a case")
 arguments = parser.parse_args()
 
 
@@ -67,6 +71,7 @@ north_y = min(y for _, y, _ in macros)
 top_y = north_y + macro_height
 macros.sort()
 row_spans = [(int(x) / dbu, int(y) / dbu, int(x) / dbu + int(count) * int(step) / dbu) for x, y, count, step in rows]
+site_width = int(rows[0][3]) / dbu
 core_lx = min(lx for lx, _, _ in row_spans)
 core_ux = max(ux for _, _, ux in row_spans)
 
@@ -80,7 +85,24 @@ def cell_area(lx, ux, ly, uy):
     return len(chosen), sum(chosen)
 
 
+if arguments.extract:
+    with open(arguments.extract, "w") as case:
+        case.write(f"# north row of {arguments.def_file}, written by scripts/channel_report.py --extract\n")
+        for line in text.splitlines():
+            if line.startswith(("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN ", "UNITS", "DIEAREA")):
+                case.write(line + "\n")
+        for line in re.findall(r"^\s*ROW .*$", text, re.M):
+            y = int(line.split()[4]) / dbu
+            if north_y <= y < top_y:
+                case.write(line.strip() + "\n")
+        case.write(f"COMPONENTS {len(macros)} ;\n")
+        for x, y, name in macros:
+            case.write(f"    - {name} {arguments.macro} + FIXED ( {round(x * dbu)} {round(y * dbu)} ) N ;\n")
+        case.write("END COMPONENTS\nEND DESIGN\n")
+
 upper = north_y + arguments.mouth_um
+row_heights = sorted({y for _, y, _ in row_spans if upper <= y < top_y})
+short = []
 edges = [(core_lx, "core west")] + [(x, name) for x, _, name in macros] + [(core_ux, "core east")]
 print(f"# channels of the north row ({len(macros)} {arguments.macro}, y {north_y:.2f} to {top_y:.2f} um), "
       f"counted above y {upper:.2f} um")
@@ -95,6 +117,12 @@ for (left_x, left_name), (right_x, right_name) in zip(edges, edges[1:]):
     count, area = cell_area(lx, ux, upper, top_y)
     print(f"{lx:11.2f} to {ux:8.2f} {ux - lx:7.2f} {length:9.1f} {100 * length / full:7.1f}% {count:6d} "
           f"{100 * area / ((ux - lx) * (top_y - upper)):7.1f}%")
+    if "core" not in left_name + right_name:
+        # rows end at a site on each side of the halo, so up to two sites a row are lost to snapping
+        expected = len(row_heights) * (ux - lx - 2 * arguments.halo_um)
+        if length < expected - len(row_heights) * 2 * site_width:
+            short.append(f"FAIL channel {lx:.2f} to {ux:.2f} um holds {length:.1f} um of rows, under the "
+                         f"{expected:.1f} um of {len(row_heights)} rows that its macros and halos leave")
 
 band_ly = north_y - arguments.mouth_um - arguments.band_um
 band_uy = north_y - arguments.mouth_um
@@ -105,3 +133,11 @@ while x < core_ux - 0.5:
     count, area = cell_area(x, ux, band_ly, band_uy)
     print(f"{x:11.2f} to {ux:8.2f} {count:6d} cells {100 * area / ((ux - x) * (band_uy - band_ly)):6.1f}%")
     x = ux
+
+if arguments.check:
+    for line in short:
+        print(line)
+    if short:
+        sys.exit(1)
+    print(f"channel check: every channel between two north macros holds its full rows, {len(row_heights)} rows "
+          f"above the mouths")
