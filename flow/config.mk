@@ -67,6 +67,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 # clock tree
 export PRE_CTS_TCL = $(TDF_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TDF_FLOW_DIR)/cts_finish.tcl
+# the grade's chains are stitched again by clock net once the tree is built, before the repairs
+ifeq ($(FLOW_VARIANT),fast)
+export POST_CTS_TCL = $(TDF_FLOW_DIR)/fast_cts_finish.tcl
+endif
 export CTS_ARGS = -max_skew 25
 export MACRO_CLOCK_LIFT = 1
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -78,10 +82,20 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 14
 export SKIP_REPORT_METRICS = 1
 
-# post-route repair, which reads the flow's extracted wires; its rerouted nets can lose up to 8 ps of hold, as
-# detailed routing does, and sign-off read hold up to 1.6 ps below the flow
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 10
+# the grade repairs hold on the clock tree and on global routes with margins of its own (CTS_HOLD_SLACK_MARGIN
+# and HOLD_SLACK_MARGIN), in its own steps
+ifeq ($(FLOW_VARIANT),fast)
+export CTS_HOLD_SLACK_MARGIN = 6
+export HOLD_SLACK_MARGIN = 12
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TDF_FLOW_DIR)/fast_global_route.tcl
+endif
+
+# post-route repair of the grade, which reads the flow's extracted wires; sign-off read the grade's setup at
+# SS at least 4.5 ps above the flow and its hold at FF up to 2.3 ps below, so 8 and 6 ps leave the 11.1 ps and
+# 3 ps that the grade keeps
+export ECO_SETUP_MARGIN = 8
+export ECO_HOLD_MARGIN = 6
 
 # detailed route, bounded so that a route that does not close still leaves a database
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 5 -droute_time_limit 3000 -verbose 1

@@ -51,7 +51,7 @@ report_slack before
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(FAST_HOLD_ARGS) -verbose
 report_slack repaired
 
 set held {}
@@ -108,6 +108,10 @@ detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# the rerouted nets are extracted again, since nothing later times the repaired layout before sign-off
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack rerouted
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco repair complete"
