@@ -9,6 +9,8 @@ SIGNOFF_CORES ?= 7
 include tools/tools.mk
 include tools/flow_tools.mk
 include flow/flow.mk
+include flow/cells.mk
+include flow/hold.mk
 include tools/checks.mk
 
 .PHONY: ci lint model-test bench mutants early signoff handoff final-sources
