@@ -82,8 +82,9 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 14
 export SKIP_REPORT_METRICS = 1
 
-# the grade repairs hold on the clock tree and on global routes with margins of its own (CTS_HOLD_SLACK_MARGIN
-# and HOLD_SLACK_MARGIN), in its own steps
+# the grade repairs hold in steps of its own; on the clock tree at 6 ps, since the tree's skew grows once its
+# wires are routed (run hold-01) and hold is repaired again there, and on global routes at 12 ps, since detailed
+# routing took at most 3.2 ps from ends held at the margin (run corr-02)
 ifeq ($(FLOW_VARIANT),fast)
 export CTS_HOLD_SLACK_MARGIN = 6
 export HOLD_SLACK_MARGIN = 12
@@ -91,11 +92,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TDF_FLOW_DIR)/fast_global_route.tcl
 endif
 
-# post-route repair of the grade, which reads the flow's extracted wires; sign-off read the grade's setup at
-# SS at least 4.5 ps above the flow and its hold at FF up to 2.3 ps below, so 8 and 6 ps leave the 11.1 ps and
-# 3 ps that the grade keeps
+# post-route repair of the grade, on the flow's extracted wires; sign-off read setup at SS at least 4.5 ps above
+# the flow (run corr-02) and hold at FF up to 3.1 ps below it (run fast-10), so 8 ps each keep the grade's
+# 11.1 ps of setup and 3 ps of hold
 export ECO_SETUP_MARGIN = 8
-export ECO_HOLD_MARGIN = 6
+export ECO_HOLD_MARGIN = 8
 
 # detailed route, bounded so that a route that does not close still leaves a database
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 5 -droute_time_limit 3000 -verbose 1
