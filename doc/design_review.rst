@@ -8,8 +8,10 @@ changed where the case held, and each change has a test or run that covers it.
 Cases 13 to 17 come from the second reading, cases 18 to 25 from a review
 of the final revision's specification before its RTL, and cases 26 to 35 from a
 review of the 1.3 GHz grade's limits and specification before its layout runs,
-and case 36 from a reading of the grade's placement and congestion pictures
-for release 1.1.
+case 36 from a reading of the grade's placement and congestion pictures
+for release 1.1, and cases 37 to 45 from a review of the grade's plan for
+release 1.2 (rows made anew, scan order by clock net, repair margins,
+overflow) before its runs.
 
 .. list-table::
    :header-rows: 1
@@ -327,13 +329,93 @@ for release 1.1.
        for cells than the grade's macros leave, while the band below the north
        row is the most congested area of the die.
      - medium
-     - Open, listed: the release inputs stay as signed off. The floorplan
-       DEF that the grade starts from keeps die, core, tracks and pins; its
-       rows can be made anew from the core before the grade's macros cut
-       them, which changes no frozen item. The start utilization check counts
-       the core area, not the rows, and did not see it.
+     - Fixed for release 1.2: the grade's tap cell step makes the rows anew
+       over the core before its macros cut them, which changes no frozen
+       item, and ``make channel-check`` fails on a channel of the north row
+       with less than its full rows. The start utilization check counts the
+       core area, not the rows, and did not see it.
      - make channel-report on the grade's placement (signoff-10's build):
        run record ``fast-channels``; trial ``fast-rows`` to global route
        with rows made anew (same record): setup met at +9.9 ps against
        -25.3 ps, overflow 16 against 18 gcell edges; routed, the timing
        check alone gave setup +26.2 ps against +11.1 ps
+   * - 37
+     - A post-route repair that pads only the ends under its margin leaves
+       those ends at the margin, on wires estimated before its own reroute,
+       and no later step of the flow times hold. Sign-off read the grade's
+       hold at FF up to 2.3 ps below the flow on release 1.1 and 3.1 ps below
+       on candidate ``fast-10``, whose 6 ps margin gave +3.1 ps at sign-off.
+     - high
+     - The margin is 8 ps, from the 3.1 ps measured on ``fast-10``, and the
+       repair extracts its rerouted layout and reports setup and hold again
+       (``eco rerouted`` lines of its log).
+     - post-route repair log; sign-off slack check on ``fast-10``
+       (run record ``fast-recovery``); grade sign-off hold at FF, TT and SS
+   * - 38
+     - Margins and steps changed for the grade can reach the base and final
+       revisions, which share the settings, the clock tree finish and the
+       global route stage.
+     - medium
+     - Every grade setting stands under the grade's flow variant, and the
+       grade's clock tree finish and global route repair are files of its
+       own; the post-route repair runs for the grade alone. The base and
+       final layouts were built again at the release commit and compared
+       with release 1.1's.
+     - release record of 1.2: checksums of the base and final routed DEFs
+   * - 39
+     - The stitch after the clock tree rewrites the chain list that it
+       reads, so a rerun of the clock tree stage from the placement would
+       take each chain's head from the wrong flop.
+     - medium
+     - Each chain's head is traced from its ``scan_in`` port through the
+       port's buffers, and the list is read only for the flops of each chain
+       and clock. The candidate runs reran the stage from a copied list.
+     - scan shift through all 16 chains of the routed grade
+   * - 40
+     - Nothing checks the restitched chains before the grade's sign-off, and
+       CI does not build the grade's layout.
+     - low
+     - The stitch stops the flow on a chain that it cannot build (missing
+       flop, port or output buffer, a chain of crossings only), and the
+       routed grade's own checks shift through all 16 chains. The check does
+       not run in CI (listed).
+     - make fast-routed-checks, scan shift
+   * - 41
+     - Buffers that placement put on the old scan links are left without a
+       load when the links are stitched again.
+     - low
+     - They are removed with the stitch's own nets (none in the candidates).
+     - clock tree log, ``FLW-949`` count
+   * - 42
+     - The row check can miss a short channel: it counts only above the
+       channel mouths and between two macros, and a hard blockage in a
+       channel would fail it by design.
+     - low
+     - The check runs on the routed grade in its own checks and on the
+       committed cases in CI; the mouth band and the end bands of the row are
+       reported but not checked (listed).
+     - make channel-check, script-cases
+   * - 43
+     - The specification still says that the grade keeps the base's rows and
+       gives the release 1.1 margins; the record would fail on the moved
+       figures.
+     - low
+     - The specification's grade section and sizes are brought up to date,
+       and the grade's record is written again by a clean run.
+     - record check of the grade's release run
+   * - 44
+     - A FIFO macro moved to ease the overflow leaves the pins of its 256 bits,
+       which no check holds, and the macro script is shared.
+     - low
+     - No macro was moved; the overflow attempts changed placement settings
+       of the grade alone.
+     - run record ``fast-recovery``, overflow attempts
+   * - 45
+     - The layout constraints time ``scan_mode`` at 769 ps with a 250 ps
+       budget, which no sign-off mode does, so the flow's setup repair spends
+       on paths from ``scan_mode`` to clock gate enables and reports them as
+       the worst setup at global route.
+     - low
+     - None: the grade's constraints are fixed for this release. The flow's
+       figures name the path, and sign-off reads the functional paths.
+     - grade sign-off setup at SS
