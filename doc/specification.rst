@@ -451,6 +451,10 @@ Sizes and margins
        takes from the repaired hold, plus up to 1.6 ps by which sign-off read
        the fast corner below the flow (run record ``corr-01``)
      - 14 ps
+   * - hold repair margins of the 1.3 GHz grade
+     - clock tree, global route, post-route repair (run record
+       ``fast-recovery``); post-route setup margin 8 ps
+     - 6, 12 and 8 ps
    * - static drop budget
      - 3% of 0.63 V at the slow corner, 3% of 0.7 V at the typical one
      - 19 mV and 21 mV per rail
@@ -622,8 +626,10 @@ The grade is built from its own copy of the sources: the base RTL, the final
 revision's changes of ``eco/``, and the grade's own changes of ``eco/fast/``
 where a path class cannot close by floorplan and repair. It is synthesized
 against its constraints at 769 ps and laid out from the base floorplan
-database, whose outline, rows, tracks and pins it keeps. Its macro places are
-its own.
+database, whose outline, tracks and pins it keeps. Its macro places are its
+own, and its rows are made anew over the whole core before its macros and
+their halos cut them, since the base's rows end where the base's north macros
+stood.
 
 The plan came from the final netlist placed and globally routed at 769 ps with
 the release flow and floorplan (run ``fast-01``), read at the slow corner with
@@ -690,12 +696,24 @@ lane logic itself is placed beside the key register at the west, where the
 shifter aligns the inner header to byte 0, so the read data still crosses to
 it below the north row rather than over the macros.
 
-The grade's layout ends with a post-route repair on the routed database (make
-target ``eco``), which repairs setup at a 5 ps margin and hold at a 10 ps margin
+The grade's scan chains are stitched again once its clock tree is built, by
+the net at each flop's clock pin: a link between flops behind different clock
+gates sees the skew between the gated subtrees, up to about 40 ps, and needs
+hold padding, while a link on one clock net does not. The chains keep their
+number, clocks and lengths (15 of 783 flops on ``core_clk``, one of 218 on
+``fabric_clk``), and 11,460 of the 11,947 links join flops on one clock net.
+
+The grade repairs hold on the clock tree at a 6 ps margin and on global routes
+at 12 ps, with delay cells at both steps, and each hold repair pads only the
+ends under its margin. The layout ends with a post-route repair on the routed
+database (make target ``eco``), which repairs setup and hold at 8 ps margins
 on the extracted routes, legalizes only the cells that it adds or resizes,
-and routes again the nets whose pins it changed. Hold is repaired last there,
-because the flow's repair at global route runs setup again after its hold
-repair.
+routes again the nets whose pins it changed and times the result again. Hold
+is repaired last there, because a setup repair may take hold slack. The
+margins follow from the runs of run record ``fast-recovery``: the tree's skew
+grows once its wires are routed, detailed routing took at most 3.2 ps from
+ends held at the margin, and sign-off read setup at SS at least 4.5 ps above
+the flow and hold at FF up to 3.1 ps below it.
 
 At sign-off the S2 to S3 outer parse is the grade's worst setup path, at
 +11.1 ps, with the ``hdr_valid`` enable of the input clock gate at +13.6 ps,
