@@ -62,3 +62,16 @@ fast-rows,11bdb91,global route grade trial,9.9,0,14.0,16,,,,fresh clone with run
 fast-rows-route,11bdb91,routed grade trial,26.2,0,12.2,,0,,,fresh clone with runs/fast-rows.patch: TDF_REMAKE_ROWS=1 make fast-layout then signoff run --only slack (36 of 36 items; other checks not run; not signed off); post-route repair 2858 hold buffers and 250 resized cells for 10 endpoints; released grade +11.056 and +13.026 ps
 signoff-13,6e1818d,release sign-off grade,11.1,0,13.0,29,0,11223,44.44,clean make signoff-fast --release (repeat of the stopped signoff-12); SIGNOFF PASS 30 with record 23 of 23; figures equal to the record to the last digit; own checks pass; 1 h 35 min; largest process 10.2 GB; machine peak 28.8 GB beside the fast-rows trials
 ci-04,7de3ea6,CI dry run,,,,,,,,fresh clone of main as root with an empty HOME: .ci/run passed 21 of 21 steps in 891 s (14 min 51 s) on an idle machine
+cells-01,6e1818d,added cells grade,,,,,,,,make cells-report on a rebuild of signoff-13's layout: 85091 routed standard cells; hold buffers 10631 at CTS and 6324 at global route and 3381 after routing (1024 resized); 8641 taps and end caps
+hold-01,6e1818d,hold classes grade,,,,,,,,make hold-report at CTS and global route: scan links the largest class (5272 and 2538 endpoints); 4732 of the 5272 join flops behind different clock gates; skew of routed clock wires makes nine tenths of the rise from CTS to global route
+corr-02,6e1818d,post-route repair and correlation grade,,,,,,,,post-route repair padded 2827 ends for 20 under its 10 ps margin; with missed ends only 23 buffers and 57 nets; sign-off minus flow setup SS at least +4.5 ps and hold FF -2.3 to +2.1 ps; routing took at most 3.2 ps from ends at the margin
+fast-07,f7cc7bb,post-route repair grade trial,24.2,0,11.2,29,0,,,rows made anew and chains stitched by clock net (11460 of 11947 links on one clock net) with release 1.1 margins; hold buffers 6607 at CTS and 5113 at global route; post-route repair 1775 cells and 3344 nets; sign-off --only slack setup +24.2 hold FF +11.2
+fast-08,f7cc7bb,global route grade trial,,,,57,,,,hold margin 10 ps at CTS and global route without padding only missed ends: hold buffers 5892 and 3891
+fast-08b,f7cc7bb,post-route repair grade trial,,,,29,0,,,CTS 6 and global route 10 ps without padding only missed ends: hold buffers 5880 and 3932; routed setup -19.4 ps before post-route repair; repair 2330 cells and 4333 nets
+fast-09a,f7cc7bb,global route grade trial,-29.8,,12.1,22,,,,missed ends only at every hold repair; CTS 14 and global route 12 ps with delay cells: hold buffers 6454 and 1793; worst setup from scan_mode to a clock gate enable (flow constraint only)
+fast-09b,f7cc7bb,post-route repair grade trial,0.9,0,11.9,30,0,,,as fast-09a with CTS 6 ps: hold buffers 4260 and 3543; post-route repair 22 cells and 44 nets at 8 and 6 ps margins
+fast-09c,f7cc7bb,global route grade trial,-29.2,,10.1,28,,,,as fast-09a with global route 10 ps: hold buffers 6454 and 1474
+fast-10,f7cc7bb,post-route repair grade,24.5,0,3.1,30,0,,,fast-09b at eight threads (same figures); sign-off --only slack setup SS +24.5 hold FF +3.1 TT +8.0 SS +17.2 with a 6 ps post-route hold margin; at 8 ps (b6a160a) the repair padded 91 ends (92 cells) and rerouted 182 nets; 71092 routed standard cells; SLVT 25.1%
+fast-11,f7cc7bb,global route grade trial,-17.9,,12.0,69,,,,overflow attempt: one site of padding at each side of every cell in global placement; dropped
+fast-12,f7cc7bb,post-route repair grade trial,9.5,0,8.1,6,0,,,overflow attempt: placement density 0.30; 16 hold ends under 0 after routing; post-route repair 217 cells and 434 nets (153 and 318 with a 14 ps margin at global route); not taken
+fast-13,f7cc7bb,global route grade trial,-21.4,,12.0,22,,,,overflow attempt: placement density 0.25; hold buffers at CTS 6163; dropped
