@@ -338,3 +338,21 @@ route from the same floorplan:
      - as above, further
      - 22
      - hold buffers at CTS 6,163; dropped
+
+What limits it: the 5 edges at x 201 to 203 um, y 53 to 61 um are crossed by
+long horizontal nets of the outer parser's strip and shift logic (pins spread
+over x 170 to 245 um, 60 to 70 um per net, many of them buffers and inverters
+of timing-driven placement and logic rebuilt by the setup repair), which the
+placer spreads across the band below the middle channel; the others lie in
+gcells that a north macro partly covers, where 1 to 8 horizontal tracks are
+left, and carry nets from the channels over the macro edge on M6. Every edge
+is one track over, and detailed routing clears all of them with no violation.
+Among the seeds of the same placement settings the overflow ranged from 8 to
+32 edges in a separate study of the rows trial's database, so single figures
+differ by more than the effect of most settings. A global route with 100 in
+place of 30 congestion iterations on ``fast-10``'s clock tree database gave
+41 edges at first and the same 30 after repair. Density 0.30 gave the best
+figure but lost 16 hold ends below zero in detailed routing and needed 217
+post-route repair cells, against the 100 that the release allows, so the
+release keeps density 0.40, and the overflow stays open with its pending row.
+
