@@ -1,7 +1,8 @@
 signoff-04: release 1.0
 =======================
 
-Release 1.0 is commit 8416065, tagged ``release-1.0``. A fresh clone of it,
+Release 1.0 is commit 8416065 (a hand-off marks it with ``git tag release-1.0
+8416065``). A fresh clone of it,
 with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``: both
 revisions were rebuilt to GDS and the sign-off command ran with its release
 bars on ``signoff/tdf.toml`` and ``signoff/tdf-final.toml`` side by side, each

@@ -1,7 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 6e1818d, tagged ``release-1.1``. It holds release
+Release 1.1 is commit 6e1818d (a hand-off marks it with ``git tag release-1.1
+6e1818d``). It holds release
 1.0's base and final revisions, unchanged, and the 1.3 GHz grade
 ``tdf-fast`` of the final revision with its whole sign-off record. Each level
 was signed off with the release bars (``signoff run --release``) from a fresh

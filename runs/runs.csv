@@ -39,7 +39,7 @@ paths-01,0e60078,worst paths,,,,,,,,three worst setup and hold paths of each mod
 checks-04,1916be7,routed own checks both revisions,,,,,,,,signoff-03 layouts: SLVT 16.3% and 17.4%; start utilization 44.05% and 44.42%; scan shift 16 of 16 each; four-state reset passed each; outlines and pins identical
 bench-03,d818601,bench,,,,,,,,random mix of one to three passes in the mixed run: 565.0 Mpps (slot model 565.1); other runs unchanged
 bench-04,ec3a2c7,bench both revisions,,,,,,,,directed code-3 lanes in the config run; 12 runs pass on both revisions; < at the upper bound and a signed lower bound caught
-signoff-04,8416065,release sign-off both revisions,43.2,0,8.4,11,0,10670,44.05,clean make signoff --release at tag release-1.0; SIGNOFF PASS tdf (29) and tdf-final (30) with record; same figures as signoff-03; own checks all pass
+signoff-04,8416065,release sign-off both revisions,43.2,0,8.4,11,0,10670,44.05,clean make signoff --release at 8416065 (release 1.0); SIGNOFF PASS tdf (29) and tdf-final (30) with record; same figures as signoff-03; own checks all pass
 fast-01,80a86fd,global route,-25.5,,14.0,67,,,,1.3 GHz grade trial: final netlist at 769 ps in the release floorplan; class report at SS; overflow 45 after repair
 fast-02,80a86fd,global route,18.9,,14.0,25,,,,grade netlist synthesized at 769 ps; north row re-planned with the control memory west; overflow 14 after repair
 fast-03,80a86fd,global route,,,,30,,,,trial setting not committed: fast-02 with 8 um keep-out at the FIFO pin faces; overflow 27 after repair; dropped
