@@ -242,6 +242,8 @@ script-cases:
 	test "$$(grep -c '^FAIL channel' $(CHECKS_DIR)/scripts/channel_rows_released.log)" -eq 6
 	scripts/channel_report.py tests/cases/channel_rows_remade.def --lef '$(CHANNEL_LEFS)' --lef $(CHANNEL_MACRO_LEF) --check > $(CHECKS_DIR)/scripts/channel_rows_remade.log 2>&1
 	grep "^channel check: every channel" $(CHECKS_DIR)/scripts/channel_rows_remade.log
+	scripts/overflow_picture.py tests/cases/channel_rows_remade.def --lef $(CHANNEL_MACRO_LEF) bad=tests/cases/congestion_no_bbox.rpt -o $(CHECKS_DIR)/scripts/overflow.svg > $(CHECKS_DIR)/scripts/overflow.log 2>&1; test $$? -eq 1
+	grep "FAIL .*congestion_no_bbox.rpt: 1 violations but 0 boxes read" $(CHECKS_DIR)/scripts/overflow.log
 
 # rows and cells in the channels of the north macro row of a placed layout, and in the band below it; for
 # the grade: make channel-report CHANNEL_DEF=build/fast/flow/results/asap7/tdf/fast/3_place.def

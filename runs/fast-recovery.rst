@@ -350,9 +350,15 @@ is one track over, and detailed routing clears all of them with no violation.
 Among the seeds of the same placement settings the overflow ranged from 8 to
 32 edges in a separate study of the rows trial's database, so single figures
 differ by more than the effect of most settings. A global route with 100 in
-place of 30 congestion iterations on ``fast-10``'s clock tree database gave
-41 edges at first and the same 30 after repair. Density 0.30 gave the best
+place of 30 congestion iterations on ``fast-10``'s clock tree database
+(``fast-14``) gave 41 edges at first and the same 30 after repair. Density 0.30 gave the best
 figure but lost 16 hold ends below zero in detailed routing and needed 217
 post-route repair cells, against the 100 that the release allows, so the
 release keeps density 0.40, and the overflow stays open with its pending row.
+
+``doc/images/tdf_fast_overflow.png`` marks the overflowing edges of
+``fast-10``, ``fast-12`` and ``fast-14`` on the die and its macros (drawn by
+``scripts/overflow_picture.py`` from their congestion reports). The databases
+of ``fast-11`` and ``fast-13`` were removed before it was drawn, so their
+edges are not in it.
 

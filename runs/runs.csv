@@ -75,3 +75,4 @@ fast-10,f7cc7bb,post-route repair grade,24.5,0,3.1,30,0,,,fast-09b at eight thre
 fast-11,f7cc7bb,global route grade trial,-17.9,,12.0,69,,,,overflow attempt: one site of padding at each side of every cell in global placement; dropped
 fast-12,f7cc7bb,post-route repair grade trial,9.5,0,8.1,6,0,,,overflow attempt: placement density 0.30; 16 hold ends under 0 after routing; post-route repair 217 cells and 434 nets (153 and 318 with a 14 ps margin at global route); not taken
 fast-13,f7cc7bb,global route grade trial,-21.4,,12.0,22,,,,overflow attempt: placement density 0.25; hold buffers at CTS 6163; dropped
+fast-14,b6a160a,global route grade trial,,,,30,,,,global route with 100 congestion iterations in place of 30 on fast-10's clock tree database: 41 edges at first and 30 after repair as before
