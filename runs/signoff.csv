@@ -26,20 +26,20 @@ tdf-fast,bench_latency_three_layer_cycles,20
 tdf-fast,bench_mpps,600
 tdf-fast,bench_mpps_mixed,599.9
 tdf-fast,bench_mpps_random,565
-tdf-fast,cell_area_um2,11222.6
+tdf-fast,cell_area_um2,10237.1
 tdf-fast,core_area_um2,66105.7
 tdf-fast,die_area_um2,68552.6
 tdf-fast,excepted_endpoints,1198
 tdf-fast,exceptions,12
-tdf-fast,hold_slack_ns,0.013026
+tdf-fast,hold_slack_ns,0.004957
 tdf-fast,max_delays_ns,0.769
 tdf-fast,mpps_random_at_1300,612.083
 tdf-fast,period_ns,0.769
-tdf-fast,power_mw,160.246
-tdf-fast,setup_slack_ns,0.011056
+tdf-fast,power_mw,156.765
+tdf-fast,setup_slack_ns,0.024548
 tdf-fast,synth_cells,50907
 tdf-fast,timed_endpoints,52697
-tdf-fast,wire_length_um,1.35284e+06
+tdf-fast,wire_length_um,1.31818e+06
 tdf-final,bench_cycles,22267
 tdf-final,bench_latency_in_flight_cycles,15
 tdf-final,bench_latency_plain_cycles,10
