@@ -715,7 +715,9 @@ grows once its wires are routed, detailed routing took at most 3.2 ps from
 ends held at the margin, and sign-off read setup at SS at least 4.5 ps above
 the flow and hold at FF up to 3.1 ps below it.
 
-At sign-off the S2 to S3 outer parse is the grade's worst setup path, at
-+11.1 ps, with the ``hdr_valid`` enable of the input clock gate at +13.6 ps,
-and hold at the fast corner keeps +13.0 ps (run ``signoff-06``). No RTL change
+At sign-off the S4 to S5 front parse is the grade's worst setup path, at
++24.5 ps, and hold at the fast corner keeps +5.0 ps on the shifter's S4 slices
+copied into the front parser (run ``signoff-14``, run record ``paths-03``);
+release 1.1 had the S2 to S3 outer parse at +11.1 ps and hold at +13.0 ps
+(run ``signoff-06``). No RTL change
 was needed, so ``eco/fast/`` holds no patch.
