@@ -76,3 +76,5 @@ fast-11,f7cc7bb,global route grade trial,-17.9,,12.0,69,,,,overflow attempt: one
 fast-12,f7cc7bb,post-route repair grade trial,9.5,0,8.1,6,0,,,overflow attempt: placement density 0.30; 16 hold ends under 0 after routing; post-route repair 217 cells and 434 nets (153 and 318 with a 14 ps margin at global route); not taken
 fast-13,f7cc7bb,global route grade trial,-21.4,,12.0,22,,,,overflow attempt: placement density 0.25; hold buffers at CTS 6163; dropped
 fast-14,b6a160a,global route grade trial,,,,30,,,,global route with 100 congestion iterations in place of 30 on fast-10's clock tree database: 41 edges at first and 30 after repair as before
+signoff-14,b6a160a,whole sign-off grade,24.5,0,5.0,30,0,10237,44.44,clean make signoff-fast --record: SIGNOFF PASS 28 (lock not applicable outside the folder of the locked files; record written); 156.8 mW; IR 1.67/1.62%; own checks pass (SLVT 25.1% of 71092; 16 of 16 chains; channel check); 1 h 32 min; 11.5 GB; machine peak 27.7 GB
+layouts-02,b6a160a,base and final layouts compared,,,,,,,,make layouts at b6a160a against 6e1818d: routed DEFs and netlists of both revisions identical byte for byte; GDS identical by strmcmp (only library and cell time stamps differ)

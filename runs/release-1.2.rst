@@ -1,0 +1,107 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ced6c3a (a hand-off marks it with ``git tag release-1.2
+ced6c3a``). It holds release 1.1's base and final revisions, unchanged, and
+the 1.3 GHz grade ``tdf-fast`` with its reworked layout (rows made anew, scan
+chains stitched by clock net, hold repairs at measured margins; run record
+``fast-recovery``) and its renewed record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release run
+     - Commit built
+     - Command
+     - Verdict
+     - Time, largest process
+   * - ``tdf``
+     - ``signoff-08``, layouts compared in ``layouts-02``
+     - 23b7568
+     - ``make signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS, 29 checks, record 22 of 22
+     - not measured
+   * - ``tdf-final``
+     - ``signoff-11``, layouts compared in ``layouts-02``
+     - 76fe10c
+     - ``make layouts``, ``signoff run signoff/tdf-final.toml -j 7
+       --release``, ``make final-routed-checks``
+     - SIGNOFF PASS, 30 checks, record 22 of 22
+     - 1 h 44 min, 13.4 GB
+   * - ``tdf-fast``
+     - ``signoff-15``
+     - ced6c3a
+     - ``make signoff-fast SIGNOFF_ARGS=--release``
+     - RESULT
+     - TIME
+
+The grade's record was written by ``signoff-14`` (``make signoff-fast
+SIGNOFF_ARGS=--record`` at b6a160a, run record ``signoff-14``) and committed
+in ced6c3a; the commits between them change only documents, run records,
+pictures, the project's own pending row, a picture script and its case.
+
+The grade's release run
+-----------------------
+
+RELEASE
+
+Base and final revisions
+------------------------
+
+No input of ``signoff/tdf.toml`` or ``signoff/tdf-final.toml`` changed in a
+way that reaches their layouts. Files changed from release 1.1 to release 1.2
+outside documents and run records (``git diff --stat 6e1818d ced6c3a -- .
+':!runs' ':!doc' ':!README.rst'``)::
+
+    .gitignore                            |    1 +
+    Makefile                              |   28 +
+    flow/cells.mk                         |   40 +
+    flow/config.mk                        |   27 +-
+    flow/dump_cells.tcl                   |   33 +
+    flow/eco_repair.tcl                   |    6 +-
+    flow/fast_cts_finish.tcl              |   87 +
+    flow/fast_global_route.tcl            |   23 +
+    flow/hold.mk                          |   45 +
+    flow/remake_rows.tcl                  |   27 +
+    flow/report_hold.tcl                  |  472 +++++
+    flow/scan_order.tcl                   |  324 ++++
+    scripts/added_cells.py                |  458 +++++
+    scripts/channel_report.py             |  143 ++
+    scripts/hold_classes.py               |  149 ++
+    scripts/overflow_picture.py           |   77 +
+    signoff/pending                       |    2 +-
+    tests/cases/cells_cut_hold_repair.sed |    2 +
+    tests/cases/channel_rows_released.def | 2204 +++++++++++++++++++++++
+    tests/cases/channel_rows_remade.def   | 3140 +++++++++++++++++++++++++++++++++
+    tests/cases/congestion_no_bbox.rpt    |    3 +
+    tests/cases/hold_chain_swapped.sed    |    6 +
+    tools/README.rst                      |   12 +
+    tools/flow_tools.mk                   |    4 +
+    24 files changed, 7307 insertions(+), 6 deletions(-)
+
+The shared settings ``flow/config.mk`` change only under the grade's flow
+variant (rows, clock tree finish, margins and global route repair) and in the
+post-route repair's margins, which only the grade runs; ``tools/flow_tools.mk``
+adds a variable that only the grade's scripts read; ``flow/eco_repair.tcl`` is
+the grade's post-route repair. The Makefile adds targets and the cases of
+``script-cases``. The rows of ``runs/signoff.csv`` for ``tdf`` and
+``tdf-final`` are unchanged, and the pending row is the project's own, which
+no check reads. ``rtl/``, ``tb/``, ``model/``, ``eco/``, ``constraints/``,
+``design.json`` and the three sign-off configurations are the same.
+
+Run ``layouts-02`` showed it on the layouts: ``make layouts`` from a fresh
+clone of b6a160a built both revisions again, and their routed DEFs and
+netlists are byte for byte those that ``make layouts`` built from a clone
+of 6e1818d (whose build folder held the synthesis and base floorplan of
+``signoff-13``'s clean build of that commit) (SHA-256 of ``6_final.def`` e0d0486fd6f25d88... base and
+be9e04325771c859... final; of ``6_final.v`` aa262c7e47588c78... and
+cff415a2bd77b610...). Their GDS files differ only in the time stamps of the
+library and cell records (231 records), and KLayout's ``strmcmp`` found the
+layouts identical. So ``signoff-08`` and ``signoff-11`` stand for ``tdf`` and
+``tdf-final`` in release 1.2, as they did in release 1.1.
+
+CI
+--
+
+CI
