@@ -348,8 +348,8 @@ gcells that a north macro partly covers, where 1 to 8 horizontal tracks are
 left, and carry nets from the channels over the macro edge on M6. Every edge
 is one track over, and detailed routing clears all of them with no violation.
 Among the seeds of the same placement settings the overflow ranged from 8 to
-32 edges in a separate study of the rows trial's database, so single figures
-differ by more than the effect of most settings. A global route with 100 in
+33 edges in a separate study of the rows trial's database (below), so single
+figures differ by more than the effect of most settings. A global route with 100 in
 place of 30 congestion iterations on ``fast-10``'s clock tree database
 (``fast-14``) gave 41 edges at first and the same 30 after repair. Density 0.30 gave the best
 figure but lost 16 hold ends below zero in detailed routing and needed 217
@@ -361,4 +361,49 @@ release keeps density 0.40, and the overflow stays open with its pending row.
 ``scripts/overflow_picture.py`` from their congestion reports). The databases
 of ``fast-11`` and ``fast-13`` were removed before it was drawn, so their
 edges are not in it.
+
+Overflow study on the rows trial (run ``fast-seeds``)
+------------------------------------------------------
+
+A study of the overflow, on the databases of trial ``fast-rows`` (rows made
+anew, release 1.1 scan order and margins, rebuilt bit for bit at four threads)
+with six global placement seeds each, global route only unless said:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edges after repair, seeds 1 to 6
+   * - unchanged
+     - 16, 31, 8, 33, 22, 25
+   * - no capacity reserve on M6, at global route only
+     - 7, 1, 3, 1, 0, 3
+   * - no capacity reserve on M6, from placement on (seeds 1 to 3)
+     - 1, 0, 3
+   * - ``g_fifo[2]`` moved west into the middle channel (x 173.29 um)
+     - 23, 22, 12, 17, 13, 29
+   * - both
+     - 2, 2, 0, 0, 2, 1
+   * - M5 straps at twice their pitch (seeds 1 to 3)
+     - 19, 25, 10
+
+Of the 16 edges of the trial, 13 are on M6, each carrying 9 wires on its 9
+tracks: the flow's 10% adjustment of M4 to M7 rounds up to one whole track of
+M6's 9 in a gcell, and over the macros, which block M1 to M4, M6 is the only
+horizontal layer. The rest lie in the band below the north row where
+``g_value[4]`` stands over ``g_fifo[2]``, the one column in the middle of the
+die that both macro rows close (the router's busiest vertical cut, 73 to 78%
+against about 61% and 40% at the others). The traffic is mostly through
+traffic (192 of 312 crossings at those gcells have no pin within 10 um):
+the shifter's S4 slices to the front parser's S5 slices, the outer parser to
+the shifter, and the value memories' read data. The M5 straps' via stacks
+decide in which column an edge tips over (86% of the off-macro edges), but
+straps at twice the pitch left the count as it was. Two detailed routes with
+no M6 reserve ended with no violation, in 7 and 20 iterations against about 9.
+No sign-off or post-route repair ran on these cases.
+
+The M6 reserve is the cause that a setting can remove, and it was found after
+the grade's record run ``signoff-14`` had started, so release 1.2 keeps the
+reserve and its overflow stays listed; run ``fast-15`` below tried it on the
+release flow.
 

@@ -78,3 +78,5 @@ fast-13,f7cc7bb,global route grade trial,-21.4,,12.0,22,,,,overflow attempt: pla
 fast-14,b6a160a,global route grade trial,,,,30,,,,global route with 100 congestion iterations in place of 30 on fast-10's clock tree database: 41 edges at first and 30 after repair as before
 signoff-14,b6a160a,whole sign-off grade,24.5,0,5.0,30,0,10237,44.44,clean make signoff-fast --record: SIGNOFF PASS 28 (lock not applicable outside the folder of the locked files; record written); 156.8 mW; IR 1.67/1.62%; own checks pass (SLVT 25.1% of 71092; 16 of 16 chains; channel check); 1 h 32 min; 11.5 GB; machine peak 27.7 GB
 layouts-02,b6a160a,base and final layouts compared,,,,,,,,make layouts at b6a160a against 6e1818d: routed DEFs and netlists of both revisions identical byte for byte; GDS identical by strmcmp (only library and cell time stamps differ)
+ci-05,ced6c3a,CI dry run,,,,,,,,fresh clone of ced6c3a as root with an empty HOME: .ci/run passed 21 of 21 steps in 823 s (13 min 43 s) beside the release run signoff-15's flow
+fast-seeds,11bdb91,global route grade study,,,,,,,,overflow on the rows trial's databases with six placement seeds: unchanged 8 to 33 edges; no M6 reserve 0 to 7 (1 0 3 from placement on); g_fifo[2] moved west 12 to 29; both 0 to 2; M5 straps at twice the pitch 10 to 25; two detailed routes without M6 reserve had no violation
