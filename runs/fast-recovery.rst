@@ -275,6 +275,11 @@ which gave the same figures as ``fast-09b`` to the last cell.
      - not routed (setup -29.2 ps)
      - 28
 
+Overflow in this table is the number of violations in the router's congestion
+report after repair, which was read for every trial. The router's own count
+in its log, which the README gives for the released builds, can be higher:
+18 against 16 listed on release 1.1's build, 31 against 30 on ``fast-10``'s.
+
 The worst setup path of the flow at global route in ``fast-09a`` and ``c``
 runs from ``scan_mode`` to a clock gate's enable. The flow's layout
 constraints time ``scan_mode`` at 769 ps with a 250 ps input budget so that
@@ -308,7 +313,8 @@ nets, with +8.1 ps left at the fast corner after its reroute.
 Overflow attempts
 -----------------
 
-The global route of ``fast-10`` leaves 30 gcell edges one track over
+The global route of ``fast-10`` leaves 31 gcell edges (the router's count in
+its log; its congestion report lists 30) one track over
 capacity after repair, all horizontal: along the east edge of the macro at x 155 to
 172 um (x 167 to 172 um, y 82 to 131 um), at x 201 to 203 um, y 53 to 70 um,
 at the middle channel's east side (x 207 to 213 um), at x 223 um, y 84 to 90

@@ -71,12 +71,12 @@ fast-08b,f7cc7bb,post-route repair grade trial,,,,29,0,,,CTS 6 and global route 
 fast-09a,f7cc7bb,global route grade trial,-29.8,,12.1,22,,,,missed ends only at every hold repair; CTS 14 and global route 12 ps with delay cells: hold buffers 6454 and 1793; worst setup from scan_mode to a clock gate enable (flow constraint only)
 fast-09b,f7cc7bb,post-route repair grade trial,0.9,0,11.9,30,0,,,as fast-09a with CTS 6 ps: hold buffers 4260 and 3543; post-route repair 22 cells and 44 nets at 8 and 6 ps margins
 fast-09c,f7cc7bb,global route grade trial,-29.2,,10.1,28,,,,as fast-09a with global route 10 ps: hold buffers 6454 and 1474
-fast-10,f7cc7bb,post-route repair grade,24.5,0,3.1,30,0,,,fast-09b at eight threads (same figures); sign-off --only slack setup SS +24.5 hold FF +3.1 TT +8.0 SS +17.2 with a 6 ps post-route hold margin; at 8 ps (b6a160a) the repair padded 91 ends (92 cells) and rerouted 182 nets; 71092 routed standard cells; SLVT 25.1%
+fast-10,f7cc7bb,post-route repair grade,24.5,0,3.1,31,0,,,fast-09b at eight threads (same figures); sign-off --only slack setup SS +24.5 hold FF +3.1 TT +8.0 SS +17.2 with a 6 ps post-route hold margin; at 8 ps (b6a160a) the repair padded 91 ends (92 cells) and rerouted 182 nets; 71092 routed standard cells; SLVT 25.1%
 fast-11,f7cc7bb,global route grade trial,-17.9,,12.0,69,,,,overflow attempt: one site of padding at each side of every cell in global placement; dropped
 fast-12,f7cc7bb,post-route repair grade trial,9.5,0,8.1,6,0,,,overflow attempt: placement density 0.30; 16 hold ends under 0 after routing; post-route repair 217 cells and 434 nets (153 and 318 with a 14 ps margin at global route); not taken
 fast-13,f7cc7bb,global route grade trial,-21.4,,12.0,22,,,,overflow attempt: placement density 0.25; hold buffers at CTS 6163; dropped
 fast-14,b6a160a,global route grade trial,,,,30,,,,global route with 100 congestion iterations in place of 30 on fast-10's clock tree database: 41 edges at first and 30 after repair as before
-signoff-14,b6a160a,whole sign-off grade,24.5,0,5.0,30,0,10237,44.44,clean make signoff-fast --record: SIGNOFF PASS 28 (lock not applicable outside the folder of the locked files; record written); 156.8 mW; IR 1.67/1.62%; own checks pass (SLVT 25.1% of 71092; 16 of 16 chains; channel check); 1 h 32 min; 11.5 GB; machine peak 27.7 GB
+signoff-14,b6a160a,whole sign-off grade,24.5,0,5.0,31,0,10237,44.44,clean make signoff-fast --record: SIGNOFF PASS 28 (lock not applicable outside the folder of the locked files; record written); 156.8 mW; IR 1.67/1.62%; own checks pass (SLVT 25.1% of 71092; 16 of 16 chains; channel check); 1 h 32 min; 11.5 GB; machine peak 27.7 GB
 layouts-02,b6a160a,base and final layouts compared,,,,,,,,make layouts at b6a160a against 6e1818d: routed DEFs and netlists of both revisions identical byte for byte; GDS identical by strmcmp (only library and cell time stamps differ)
 ci-05,ced6c3a,CI dry run,,,,,,,,fresh clone of ced6c3a as root with an empty HOME: .ci/run passed 21 of 21 steps in 823 s (13 min 43 s) beside the release run signoff-15's flow
 fast-seeds,11bdb91,global route grade study,,,,,,,,overflow on the rows trial's databases with six placement seeds: unchanged 8 to 33 edges; no M6 reserve 0 to 7 (1 0 3 from placement on); g_fifo[2] moved west 12 to 29; both 0 to 2; M5 straps at twice the pitch 10 to 25; two detailed routes without M6 reserve had no violation
