@@ -413,3 +413,42 @@ the grade's record run ``signoff-14`` had started, so release 1.2 keeps the
 reserve and its overflow stays listed; run ``fast-15`` below tried it on the
 release flow.
 
+Trials on the release flow (runs ``fast-15`` and ``fast-16``), not release
+inputs, at four threads, with the M6 reserve removed by a setting given on
+the command line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fast-10`` (release 1.2 flow)
+     - ``fast-15``, from the floorplan on
+     - ``fast-16``, at global route only
+   * - gcell edges over capacity, router's count: first route, after repair
+     - 43, 31
+     - 38, 4
+     - 40, 2
+   * - hold buffers on the clock tree, at global route
+     - 4,260, 3,543
+     - 5,577, 4,701
+     - 4,260, 3,918
+   * - post-route repair: cells, rerouted nets
+     - 92, 182
+     - 95, 206
+     - 33, 66
+   * - flow after the post-route repair: setup slow, hold fast
+     - +17.5, +8.1 ps
+     - +8.3, +8.2 ps
+     - +13.5, +8.0 ps
+   * - routed standard cells, SLVT share
+     - 71,092, 25.1%
+     - 73,284, 21.5%
+     - 71,617, 25.2%
+
+Both routed with no router violation. Removing the reserve at global route
+alone keeps the placement and clock tree of ``fast-10`` and leaves 2 edges;
+from the floorplan on, the placement changes with it (more hold padding) and
+4 are left. Neither reaches 0 on its own; the study above reached 0 to 2 on
+the rows trial with ``g_fifo[2]`` also moved west. These are the candidate
+fixes for the next release of the grade, which needs a new record run.
+
