@@ -445,7 +445,9 @@ the command line:
      - 73,284, 21.5%
      - 71,617, 25.2%
 
-Both routed with no router violation. Removing the reserve at global route
+Both routed with no router violation. The sign-off command's timing check
+alone (``--only slack -j 4``) read ``fast-16`` at setup +15.9 ps and hold
++4.0 ps; no other check ran on either. Removing the reserve at global route
 alone keeps the placement and clock tree of ``fast-10`` and leaves 2 edges;
 from the floorplan on, the placement changes with it (more hold padding) and
 4 are left. Neither reaches 0 on its own; the study above reached 0 to 2 on
