@@ -33,8 +33,8 @@ chains stitched by clock net, hold repairs at measured margins; run record
      - ``signoff-15``
      - ced6c3a
      - ``make signoff-fast SIGNOFF_ARGS=--release``
-     - RESULT
-     - TIME
+     - SIGNOFF PASS, 30 checks, record 23 of 23
+     - 1 h 35 min, 10.6 GB
 
 The grade's record was written by ``signoff-14`` (``make signoff-fast
 SIGNOFF_ARGS=--record`` at b6a160a, run record ``signoff-14``) and committed
@@ -44,7 +44,33 @@ pictures, the project's own pending row, a picture script and its case.
 The grade's release run
 -----------------------
 
-RELEASE
+``signoff-15`` started at 19:31 UTC from a fresh clone of ced6c3a, placed
+beside the project's locked files so that the lock check compares them, with
+an empty build folder, under ``/usr/bin/time -v``. The flow rebuilt the grade
+from the RTL to its post-route repair, and the sign-off command with the
+release bars ended at 21:05 (the timing audits, ``exceptions``, ``clocks`` and
+``sdc``, last at 5,049 s)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS tdf-fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its 21 figures equal those of the record run ``signoff-14`` to the last digit:
+setup +24.548 ps, hold +4.957 ps, 156.76 mW, 50,907 synthesized cells, 52,697
+timed endpoints, 12 exceptions, 1,198 excepted endpoints. The own checks that
+``make signoff-fast`` runs passed: SLVT 17,812 of 71,092 routed standard cells
+(25.1%, limit 28%), start utilization 44.44%, scan trace and shift through 16
+of 16 chains, the four-state reset, every channel of the north row with its
+full rows, and die, core and pins identical to the base floorplan in 1,328
+lines. The make ended with exit status 0 after 1 h 35 min; its largest
+process held 10.6 GB, and the machine at most 24.8 GB (at 20:06, beside
+the timing check of trial ``fast-16``); the CI dry run ``ci-05``, the trial
+flows ``fast-15`` and ``fast-16`` and that check ran beside it at times.
+
+A first start of the same run at 19:28 was stopped after two minutes, when a
+picture target was started by mistake on its build folder while its flow was
+placing; it is counted neither as passed nor as failed, and the run was
+started again from a fresh clone and an empty build folder.
 
 Base and final revisions
 ------------------------

@@ -82,3 +82,4 @@ ci-05,ced6c3a,CI dry run,,,,,,,,fresh clone of ced6c3a as root with an empty HOM
 fast-seeds,11bdb91,global route grade study,,,,,,,,overflow on the rows trial's databases with six placement seeds: unchanged 8 to 33 edges; no M6 reserve 0 to 7 (1 0 3 from placement on); g_fifo[2] moved west 12 to 29; both 0 to 2; M5 straps at twice the pitch 10 to 25; two detailed routes without M6 reserve had no violation
 fast-15,ced6c3a,post-route repair grade trial,,,8.2,4,0,,,release 1.2 flow with no M6 capacity reserve from the floorplan on (FASTROUTE_TCL override; not a release input): 38 edges at first and 4 after repair (router's count); hold buffers 5577 at CTS and 4701 at global route; post-route repair 95 cells and 206 nets; 73284 routed standard cells; SLVT 21.5%
 fast-16,ced6c3a,post-route repair grade trial,15.9,0,4.0,2,0,,,release 1.2 flow with no M6 capacity reserve at global route only, on fast-10's clock tree database (not a release input): 40 edges at first and 2 after repair (router's count); hold buffers at global route 3918; post-route repair 33 cells and 66 nets; 71617 routed standard cells; SLVT 25.2%; sign-off --only slack setup +15.9 hold +4.0 (other checks not run)
+signoff-15,ced6c3a,release sign-off grade,24.5,0,5.0,31,0,10237,44.44,clean make signoff-fast --release from a fresh clone beside the locked files: SIGNOFF PASS 30 with lock 3 of 3 and record 23 of 23; figures equal to signoff-14 to the last digit; own checks pass; 1 h 35 min; largest process 10.6 GB; machine peak 24.8 GB; a first start at 19:28 stopped after two minutes (picture target started on its build folder)
