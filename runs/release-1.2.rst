@@ -67,6 +67,10 @@ process held 10.6 GB, and the machine at most 24.8 GB (at 20:06, beside
 the timing check of trial ``fast-16``); the CI dry run ``ci-05``, the trial
 flows ``fast-15`` and ``fast-16`` and that check ran beside it at times.
 
+After the run, ``make fast-doc-images`` drew the grade's placement and
+congestion pictures from its build again; they equal byte for byte the
+committed ones, drawn from the build of ``signoff-14``.
+
 A first start of the same run at 19:28 was stopped after two minutes, when a
 picture target was started by mistake on its build folder while its flow was
 placing; it is counted neither as passed nor as failed, and the run was
