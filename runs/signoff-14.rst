@@ -8,13 +8,12 @@ the base and final layouts being built beside it). The flow rebuilt the grade
 from the RTL to its post-route repair in about 15 minutes and the sign-off
 command took the rest::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   record       21 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS tdf-fast: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The clone stood outside the folder that holds the locked files, so the lock
-check had nothing to compare; the release run ``signoff-15`` ran from a clone
-beside them. The figures written to the record (commit ced6c3a) that moved:
+check found nothing to compare and counted as not applicable; the release run
+``signoff-15`` ran from a clone beside them, where the lock check passed. The figures written to the record (commit ced6c3a) that moved:
 
 .. list-table::
    :header-rows: 1
