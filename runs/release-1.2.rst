@@ -138,4 +138,5 @@ CI's dry run ``ci-05`` ran ``.ci/run`` on a fresh clone of ced6c3a as root
 with an empty HOME, beside the grade's release run: 21 of 21 steps passed in
 823 s (13 min 43 s). The commits after ced6c3a change documents, run
 records, pictures and the wording of the project's own pending row, which no
-check reads.
+check reads. A second dry run, ``ci-06``, on a fresh clone of fec14a2 (the
+release records in) passed 21 of 21 steps in 808 s.

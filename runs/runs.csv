@@ -83,3 +83,4 @@ fast-seeds,11bdb91,global route grade study,,,,,,,,overflow on the rows trial's 
 fast-15,ced6c3a,post-route repair grade trial,,,8.2,4,0,,,release 1.2 flow with no M6 capacity reserve from the floorplan on (FASTROUTE_TCL override; not a release input): 38 edges at first and 4 after repair (router's count); hold buffers 5577 at CTS and 4701 at global route; post-route repair 95 cells and 206 nets; 73284 routed standard cells; SLVT 21.5%
 fast-16,ced6c3a,post-route repair grade trial,15.9,0,4.0,2,0,,,release 1.2 flow with no M6 capacity reserve at global route only, on fast-10's clock tree database (not a release input): 40 edges at first and 2 after repair (router's count); hold buffers at global route 3918; post-route repair 33 cells and 66 nets; 71617 routed standard cells; SLVT 25.2%; sign-off --only slack setup +15.9 hold +4.0 (other checks not run)
 signoff-15,ced6c3a,release sign-off grade,24.5,0,5.0,31,0,10237,44.44,clean make signoff-fast --release from a fresh clone beside the locked files: SIGNOFF PASS 30 with lock 3 of 3 and record 23 of 23; figures equal to signoff-14 to the last digit; own checks pass; 1 h 35 min; largest process 10.6 GB; machine peak 24.8 GB; a first start at 19:28 stopped after two minutes (picture target started on its build folder)
+ci-06,fec14a2,CI dry run,,,,,,,,fresh clone of main after the release records as root with an empty HOME on an idle machine: .ci/run passed 21 of 21 steps in 808 s (13 min 28 s)
