@@ -52,6 +52,10 @@ if {$grade eq "fast"} {
   set func_sdc constraints/tdf_fast_func.sdc
   set layout_sdc constraints/tdf_fast_layout.sdc
   set interfaces_sdc constraints/tdf_fast_interfaces.sdc
+} elseif {$grade eq "final"} {
+  set func_sdc constraints/tdf_func.sdc
+  set layout_sdc constraints/tdf_final_layout.sdc
+  set interfaces_sdc constraints/tdf_interfaces.sdc
 } elseif {$grade eq ""} {
   set func_sdc constraints/tdf_func.sdc
   set layout_sdc constraints/tdf_layout.sdc

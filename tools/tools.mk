@@ -3,7 +3,7 @@ EQCHECK_DIR := build/eqcheck
 RTL_FILES := $(wildcard rtl/*.sv)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-units synth-final synth-fast eqcheck eqcheck-layout eqcheck-final eqcheck-fast
+.PHONY: synth synth-units synth-final synth-metal synth-fast eqcheck eqcheck-layout eqcheck-final eqcheck-metal eqcheck-fast
 
 # synthesis
 synth: $(SYNTH_DIR)/tdf.v
@@ -19,7 +19,16 @@ synth-final: $(FINAL_SYNTH_DIR)/tdf.v
 
 $(FINAL_SYNTH_DIR)/tdf.v: tools/synth.tcl build/final/design.json
 	mkdir -p $(FINAL_SYNTH_DIR)
-	cd build/final/src && gatesyn --run-record $(abspath $(FINAL_SYNTH_DIR))/netlist.run.json $(abspath tools/synth.tcl) $(abspath $(FINAL_SYNTH_DIR)) netlist > $(abspath $(FINAL_SYNTH_DIR))/netlist.log 2>&1 || { tail -20 $(abspath $(FINAL_SYNTH_DIR))/netlist.log; exit 1; }
+	cd build/final/src && TDF_GRADE=final gatesyn --run-record $(abspath $(FINAL_SYNTH_DIR))/netlist.run.json $(abspath tools/synth.tcl) $(abspath $(FINAL_SYNTH_DIR)) netlist > $(abspath $(FINAL_SYNTH_DIR))/netlist.log 2>&1 || { tail -20 $(abspath $(FINAL_SYNTH_DIR))/netlist.log; exit 1; }
+
+# revision 3, synthesized from its patched copy with the final revision's constraints
+METAL_SYNTH_DIR := build/metal/synth
+
+synth-metal: $(METAL_SYNTH_DIR)/tdf.v
+
+$(METAL_SYNTH_DIR)/tdf.v: tools/synth.tcl build/metal/design.json
+	mkdir -p $(METAL_SYNTH_DIR)
+	cd build/metal/src && TDF_GRADE=final gatesyn --run-record $(abspath $(METAL_SYNTH_DIR))/netlist.run.json $(abspath tools/synth.tcl) $(abspath $(METAL_SYNTH_DIR)) netlist > $(abspath $(METAL_SYNTH_DIR))/netlist.log 2>&1 || { tail -20 $(abspath $(METAL_SYNTH_DIR))/netlist.log; exit 1; }
 
 # the 1.3 GHz grade, synthesized from its own copy of the sources against its constraints at 769 ps
 FAST_SYNTH_DIR := build/fast/synth
@@ -45,6 +54,10 @@ eqcheck-final: $(FINAL_SYNTH_DIR)/tdf.v
 	mkdir -p $(EQCHECK_DIR)
 	cd build/final/src && $(abspath tools/eqcheck.sh) $(abspath $(FINAL_SYNTH_DIR))/tdf.v $(abspath $(FINAL_SYNTH_DIR))/stages $(abspath $(EQCHECK_DIR))/final > $(abspath $(EQCHECK_DIR))/final.log 2>&1 || { tail -20 $(abspath $(EQCHECK_DIR))/final.log; exit 1; }
 
+eqcheck-metal: $(METAL_SYNTH_DIR)/tdf.v
+	mkdir -p $(EQCHECK_DIR)
+	cd build/metal/src && $(abspath tools/eqcheck.sh) $(abspath $(METAL_SYNTH_DIR))/tdf.v $(abspath $(METAL_SYNTH_DIR))/stages $(abspath $(EQCHECK_DIR))/metal > $(abspath $(EQCHECK_DIR))/metal.log 2>&1 || { tail -20 $(abspath $(EQCHECK_DIR))/metal.log; exit 1; }
+
 eqcheck-fast: $(FAST_SYNTH_DIR)/tdf.v
 	mkdir -p $(EQCHECK_DIR)
 	cd build/fast/src && $(abspath tools/eqcheck.sh) $(abspath $(FAST_SYNTH_DIR))/tdf.v $(abspath $(FAST_SYNTH_DIR))/stages $(abspath $(EQCHECK_DIR))/fast > $(abspath $(EQCHECK_DIR))/fast.log 2>&1 || { tail -20 $(abspath $(EQCHECK_DIR))/fast.log; exit 1; }
@@ -56,10 +69,12 @@ eqcheck-layout:
 	tools/eqcheck.sh $(LAYOUT_NETLIST) none $(EQCHECK_DIR)/layout scan > $(EQCHECK_DIR)/layout.log 2>&1 || { tail -20 $(EQCHECK_DIR)/layout.log; exit 1; }
 
 # names for the rest of the project, which does not name the tools
-.PHONY: equivalence equivalence-final equivalence-fast tool-check
+.PHONY: equivalence equivalence-final equivalence-metal equivalence-fast tool-check
 equivalence: eqcheck
 
 equivalence-final: eqcheck-final
+
+equivalence-metal: eqcheck-metal
 
 equivalence-fast: eqcheck-fast
 
