@@ -56,6 +56,14 @@ export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(TDF_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TDF_FLOW_DIR)/check_place_stage.tcl
 
+# the final revision's spare clusters go in after the scan chains are stitched, on a 30 um grid with more clusters
+# wherever a point of the cell area is still over 20 um from one, which leaves room for legalization under 25 um
+ifeq ($(FLOW_VARIANT),final)
+export POST_GLOBAL_PLACE_TCL = $(TDF_FLOW_DIR)/final_global_place.tcl
+export SPARE_PITCH = 30
+export SPARE_DISTANCE = 20
+endif
+
 # routing layers
 export FASTROUTE_TCL = $(TDF_FLOW_DIR)/fastroute.tcl
 export LOWER_LAYER_ADJUSTMENT = 0.15
@@ -63,6 +71,9 @@ export UPPER_LAYER_ADJUSTMENT = 0.10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+ifeq ($(FLOW_VARIANT),final)
+export PRE_GLOBAL_ROUTE_TCL = $(TDF_FLOW_DIR)/final_global_route.tcl
+endif
 
 # clock tree
 export PRE_CTS_TCL = $(TDF_FLOW_DIR)/cts_prepare.tcl
