@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The checks that every landing runs (make ci). Three independent lanes run side by side on the 15 cores of
 # the build machine: the base revision's testbench, coverage and mutants; the testbenches of the final
-# revision and the 1.3 GHz grade; and the chain from lint through synthesis, placement and the early
+# revision, the 1.3 GHz grade and revision 3; and the chain from lint through synthesis, placement and the early
 # sign-off. Within a lane the steps run in order. Every step's result is written to build/ci/results.txt,
 # and make ci fails if any step failed or any lane ended without writing all of its steps.
 set -uo pipefail
@@ -33,6 +33,8 @@ bench_lane() {
 revision_lane() {
   step final-bench bash -c "make final-sources && signoff run signoff/tdf-final.toml --only lock,design,bench --out build/signoff/ci-final -j 4"
   step fast-bench bash -c "make fast-sources && signoff run signoff/tdf-fast.toml --only lock,design,bench --out build/signoff/ci-fast -j 4"
+  step metal-bench make metal-bench
+  step metal-bench-case make metal-bench-case
 }
 
 layout_lane() {
@@ -51,6 +53,7 @@ layout_lane() {
   step utilization-case make check-utilization-case
   step outline-compare-case make outline-compare-case
   step script-cases make script-cases
+  step spare-report-case make spare-report-case
   step scan-shift make scan-shift
   step scan-shift-case make scan-shift-case
   step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 6
@@ -64,7 +67,7 @@ for pid in $bench_pid $revision_pid $layout_pid; do
   wait "$pid" || lanes_ok=0
 done
 
-expected=21
+expected=24
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "ci: $passed passed, $failed failed, of $expected steps"
