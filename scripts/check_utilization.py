@@ -112,6 +112,8 @@ def main():
         fail("the DEF has no COMPONENTS section")
     area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
     count = dict.fromkeys(area, 0)
+    spare_area = 0.0
+    spare_count = 0
     for statement in section.group(2).split(";"):
         words = statement.split()
         if not words:
@@ -124,11 +126,19 @@ def main():
         kind = {"BLOCK": "macros", "CORE SPACER": "fill", "CORE WELLTAP": "taps"}.get(master["class"], "cells")
         area[kind] += master["size"][0] * master["size"][1]
         count[kind] += 1
+        if words[1].startswith("spare_c"):
+            spare_area += master["size"][0] * master["size"][1]
+            spare_count += 1
     if sum(count.values()) != int(section.group(1)):
         fail(f"the DEF announces {section.group(1)} components and lists {sum(count.values())}")
 
+    # spare cells are placed by the layout, so they are counted from the DEF on top of the netlist's cells
     if args.netlist:
         area, count = netlist_area(args.netlist, macros)
+        area["cells"] += spare_area
+        count["cells"] += spare_count
+        if spare_count:
+            print(f"  spare cells from the DEF: {spare_count}, {spare_area:.1f} um2")
     used = area["cells"] + area["taps"] + area["macros"]
     utilization = 100.0 * used / core_area
     print(f"{args.def_file}: core {box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um, {core_area:.1f} um2")
