@@ -11,6 +11,10 @@ include tools/flow_tools.mk
 include flow/flow.mk
 include flow/cells.mk
 include flow/hold.mk
+include flow/spares.mk
+include flow/metal.mk
+include flow/masks.mk
+include tb/revisions.mk
 include tools/checks.mk
 
 .PHONY: ci lint model-test bench mutants early signoff handoff final-sources
@@ -40,7 +44,23 @@ $(FINAL_DIR)/design.json: $(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.
 	mkdir -p $(FINAL_SOURCES)
 	cp -r rtl tb model constraints $(FINAL_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FINAL_SOURCES) < $$patch || exit 1; done
-	scripts/final_design.py design.json $(FINAL_SOURCES) > $@.tmp
+	scripts/final_design.py design.json $(FINAL_SOURCES) --flow-sdc constraints/tdf_final_layout.sdc > $@.tmp
+	mv $@.tmp $@
+
+# revision 3: the final revision's sources with the metal-only change of eco/metal/
+METAL_SOURCES := build/metal/src
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+
+.PHONY: metal-sources
+
+metal-sources: build/metal/design.json
+
+build/metal/design.json: $(ECO_PATCHES) $(METAL_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv model/*.sv constraints/*.sdc) design.json scripts/final_design.py tb/revisions.mk
+	rm -rf $(METAL_SOURCES)
+	mkdir -p $(METAL_SOURCES)
+	cp -r rtl tb model constraints $(METAL_SOURCES)/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCES) < $$patch || exit 1; done
+	scripts/final_design.py design.json $(METAL_SOURCES) --flow-sdc constraints/tdf_final_layout.sdc --runs $(METAL_RUNS) > $@.tmp
 	mv $@.tmp $@
 
 # the 1.3 GHz grade: the final revision's sources with the grade's patches of eco/fast/, if any, its core clock
@@ -78,13 +98,15 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/tdf.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early -j $(SIGNOFF_CORES)
 
-# views for chip integration, of both revisions and the 1.3 GHz grade
+# views for chip integration, of the three revisions and the 1.3 GHz grade
 handoff:
 	$(MAKE) views
 	$(MAKE) final-sources synth-final
 	$(MAKE) final-views
 	$(MAKE) floorplan-def fast-sources synth-fast
 	$(MAKE) fast-eco-views
+	$(MAKE) metal-sources synth-metal
+	$(MAKE) metal-views
 
 # the whole sign-off of the routed layout, rebuilt from the RTL, then the own checks on it
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
@@ -114,6 +136,36 @@ signoff: layouts
 	$(MAKE) final-routed-checks || status=1; \
 	$(MAKE) revision-compare || status=1; \
 	exit $$status
+
+# the final revision with its spare cells and revision 3 as a metal-only change of it, rebuilt from the RTL and
+# signed off side by side; the second run starts five minutes later, so that the two runs' memory peaks do not meet
+.PHONY: metal-layouts signoff-metal final-compare
+
+metal-layouts: synth floorplan-def final-sources synth-final metal-sources synth-metal metal-eco
+
+signoff-metal: metal-layouts
+	status=0; \
+	signoff run signoff/tdf-final.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-tdf-final.log 2>&1 & final=$$!; \
+	sleep 300; \
+	signoff run signoff/tdf-metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-tdf-metal.log 2>&1 & metal=$$!; \
+	wait $$final || status=1; \
+	wait $$metal || status=1; \
+	tail -1 build/signoff-tdf-final.log build/signoff-tdf-metal.log; \
+	$(MAKE) final-routed-checks || status=1; \
+	$(MAKE) final-compare || status=1; \
+	$(MAKE) spare-report || status=1; \
+	$(MAKE) spare-report SPARE_DEF=$(METAL_ROUTED_DEF) SPARE_DIR=$(METAL_CHECKS) || status=1; \
+	$(MAKE) metal-routed-checks || status=1; \
+	$(MAKE) metal-compare || status=1; \
+	$(MAKE) mask-list || status=1; \
+	exit $$status
+
+# die, core and every signal pin of the routed final revision against the base floorplan, which fixed them
+final-compare:
+	mkdir -p build/final/checks
+	{ echo "# written by make final-compare: scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF:$(CURDIR)/%=%) $(FINAL_ROUTED_DEF)"; \
+	  scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF) $(FINAL_ROUTED_DEF); } > build/final/checks/base_compare.txt 2>&1; \
+	status=$$?; tail -3 build/final/checks/base_compare.txt; exit $$status
 
 # the 1.3 GHz grade, rebuilt from the base floorplan and the grade's netlist to the post-route repair, then
 # signed off; its own checks and the comparison with the base outline and pins follow

@@ -1,0 +1,69 @@
+# revision 3: the metal-only change on the routed final revision, a variant of its own that starts from the
+# routed database and ends with the same final report and GDS
+METAL_VARIANT = $(FLOW_VARIANT)_metal
+METAL_RESULTS = $(FLOW_WORK)/results/asap7/tdf/$(METAL_VARIANT)
+METAL_LOGS = $(FLOW_WORK)/logs/asap7/tdf/$(METAL_VARIANT)
+METAL_ORFS = $(ORFS) FLOW_VARIANT=$(METAL_VARIANT)
+
+.PHONY: metal-stage metal-eco metal-route-image
+
+metal-stage: $(METAL_RESULTS)/6_final.def
+
+$(METAL_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb $(TDF_ROOT)/flow/metal_eco.tcl $(TDF_ROOT)/eco/metal/gates.txt
+	rm -rf $(METAL_RESULTS)
+	mkdir -p $(METAL_RESULTS)
+	for suffix in odb sdc spef; do cp $(FLOW_RESULTS)/6_final.$$suffix $(METAL_RESULTS)/6_0_routed.$$suffix || exit 1; done
+	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.sdc $(METAL_RESULTS)/
+	$(METAL_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal METAL_GATES=$(TDF_ROOT)/eco/metal/gates.txt
+	grep -q "metal change complete" $(METAL_LOGS)/6_0_metal.log
+	grep "^metal " $(METAL_LOGS)/6_0_metal.log
+	$(METAL_ORFS) do-6_report do-gds
+
+# the final revision's routed layout is built first, in its own build folder
+metal-eco: $(FINAL_START_DEF)
+	$(FINAL_FLOW) metal-stage
+
+# revision 3's own checks, and its outline and pins against the base floorplan
+METAL_DIR = build/final/flow/results/asap7/tdf/final_metal
+METAL_ROUTED_DEF = $(METAL_DIR)/6_final.def
+METAL_ROUTED_NETLIST = $(METAL_DIR)/6_final.v
+METAL_CHECKS = build/metal/checks
+
+.PHONY: metal-routed-checks metal-compare
+
+metal-routed-checks:
+	$(MAKE) check-slvt SLVT_NETLIST=$(METAL_ROUTED_NETLIST)
+	$(MAKE) check-utilization UTILIZATION_DEF=$(METAL_ROUTED_DEF) UTILIZATION_LIMIT=final UTILIZATION_NETLIST=build/final/synth/tdf.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ROUTED_NETLIST) SCAN_CHAINS=$(METAL_DIR)/scan_chains.txt CHECKS_DIR=$(METAL_CHECKS)
+	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(METAL_ROUTED_NETLIST) XCHECK_DIR=$(METAL_CHECKS)/xcheck
+	$(MAKE) outline-dump OUTLINE_DEF=$(METAL_ROUTED_DEF) CHECKS_DIR=$(METAL_CHECKS)
+
+metal-compare:
+	mkdir -p $(METAL_CHECKS)
+	{ echo "# written by make metal-compare: scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF:$(CURDIR)/%=%) $(METAL_ROUTED_DEF)"; \
+	  scripts/dump_outline.py --compare $(BASE_FLOORPLAN_DEF) $(METAL_ROUTED_DEF); } > $(METAL_CHECKS)/base_compare.txt 2>&1; \
+	status=$$?; tail -3 $(METAL_CHECKS)/base_compare.txt; exit $$status
+
+# hand-off views of revision 3, each corner's timing view in a session of its own as for the other layouts
+METAL_HANDOFF = $(TDF_ROOT)/build/handoff/$(METAL_VARIANT)
+
+.PHONY: metal-views-stage metal-views
+
+metal-views-stage: metal-stage
+	cp $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/7_views.odb
+	cp $(METAL_RESULTS)/6_final.spef $(METAL_RESULTS)/7_views.spef
+	grep -v "^set_driving_cell" $(METAL_RESULTS)/6_final.sdc > $(METAL_RESULTS)/7_views.sdc
+	$(METAL_ORFS) CORNERS=slow ABSTRACT_SOURCE=7_views do-generate_abstract
+	$(METAL_ORFS) CORNERS=fast ABSTRACT_SOURCE=7_views do-generate_abstract
+	mkdir -p $(METAL_HANDOFF)
+	cp $(METAL_RESULTS)/6_final.gds $(METAL_HANDOFF)/tdf.gds
+	cp $(METAL_RESULTS)/tdf.lef $(METAL_HANDOFF)/tdf.lef
+	cp $(METAL_RESULTS)/tdf_slow.lib $(METAL_RESULTS)/tdf_fast.lib $(METAL_HANDOFF)/
+	cp $(METAL_RESULTS)/6_final.v $(METAL_HANDOFF)/tdf.v
+	cp $(METAL_RESULTS)/6_final.spef $(METAL_HANDOFF)/tdf.spef
+	cp $(TDF_ROOT)/constraints/tdf_func.sdc $(TDF_ROOT)/constraints/tdf_shift.sdc $(TDF_ROOT)/constraints/tdf_interfaces.sdc \
+		$(TDF_ROOT)/constraints/tdf_final_layout.sdc $(METAL_HANDOFF)/
+
+metal-views: $(FINAL_START_DEF)
+	$(FINAL_FLOW) metal-views-stage
