@@ -54,6 +54,7 @@ layout_lane() {
   step outline-compare-case make outline-compare-case
   step script-cases make script-cases
   step spare-report-case make spare-report-case
+  step mask-list-case make mask-list-case
   step scan-shift make scan-shift
   step scan-shift-case make scan-shift-case
   step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 6
@@ -67,7 +68,7 @@ for pid in $bench_pid $revision_pid $layout_pid; do
   wait "$pid" || lanes_ok=0
 done
 
-expected=24
+expected=25
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "ci: $passed passed, $failed failed, of $expected steps"
