@@ -67,3 +67,19 @@ metal-views-stage: metal-stage
 
 metal-views: $(FINAL_START_DEF)
 	$(FINAL_FLOW) metal-views-stage
+
+# pictures of the final revision's spare cells and of revision 3's new nets and used spares, with the palette of
+# the other pictures
+SPARE_IMAGES = build/final/images
+
+.PHONY: spare-images
+
+spare-images:
+	mkdir -p $(SPARE_IMAGES)
+	$(FLOW_ENV) DEF_FILE=$(FINAL_ROUTED_DEF) IMAGE_FILE=$(SPARE_IMAGES)/tdf_final_spares.png IMAGE_CHANGE=0 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/spares_image.tcl
+	$(FLOW_ENV) DEF_FILE=$(METAL_ROUTED_DEF) IMAGE_FILE=$(SPARE_IMAGES)/tdf_metal_change.png IMAGE_CHANGE=1 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/spares_image.tcl
+	for image in final_spares metal_change; do \
+		magick $(SPARE_IMAGES)/tdf_$$image.png +dither -colors 40 -strip PNG8:doc/images/tdf_$$image.png || exit 1; \
+	done
