@@ -11,7 +11,9 @@ review of the 1.3 GHz grade's limits and specification before its layout runs,
 case 36 from a reading of the grade's placement and congestion pictures
 for release 1.1, and cases 37 to 45 from a review of the grade's plan for
 release 1.2 (rows made anew, scan order by clock net, repair margins,
-overflow) before its runs.
+overflow) before its runs, and cases 46 to 58 from a review of the spare-cell
+plan and the metal-only change of revision 3 against the specification,
+before the record runs of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +421,91 @@ overflow) before its runs.
      - None: the grade's constraints are fixed for this release. The flow's
        figures name the path, and sign-off reads the functional paths.
      - grade sign-off setup at SS
+   * - 46
+     - The spare flip-flops are dont-touch with their clock pins on the core
+       clock's root, so the tree builder may refuse to move those pins onto its
+       leaf nets and stop.
+     - high
+     - None needed: the tree builder connected every spare flip-flop to a leaf
+       net of the core clock's tree.
+     - final revision's routed netlist (``spare_c*_dff_0`` clock pins on
+       ``clknet_leaf_*``)
+   * - 47
+     - Revision 3's testbench and model are the final revision's, so the ``ID``
+       read expects revision 2 and every too-deep or truncated verdict that
+       hits a term mismatches.
+     - high
+     - The testbench and model of revision 3 are patched in ``eco/metal/`` with
+       directed cases, and the bench runs in CI.
+     - make metal-bench, metal-bench-case
+   * - 48
+     - The insertion sampled every fourth row segment rather than every fourth
+       row, so whole channel segments between macros were never sampled and the
+       logged reach overstated.
+     - medium
+     - Every segment of every fourth row is sampled.
+     - flow log ``FLW-0971``, make spare-report on the routed layout
+   * - 49
+     - The insertion measures from a cluster's point with cells laid from 2 um
+       west of it, the report from the mean of the cells' centers, so the 3 um
+       margin can be used up.
+     - medium
+     - The cells are centered on the point, and the report measures the routed
+       clusters against the 25 um bound.
+     - make spare-report
+   * - 50
+     - The spare flip-flops are registers that the synthesized netlist lacks,
+       and an undecided point fails the equivalence check.
+     - medium
+     - None until seen: their D is tied and their output unread.
+     - sign-off equiv and rtl of tdf-final and tdf-metal
+   * - 51
+     - One NOR2 drives 17 AND2 inputs spread over at least six clusters, near
+       its capacitance and slew limits.
+     - medium
+     - Two NOR2 gates share the 17 loads.
+     - sign-off electrical of tdf-metal
+   * - 52
+     - The metal stage reports slack but never fails on it.
+     - low
+     - The stage fails on any failing end after the change.
+     - metal stage log, ``metal changed`` lines
+   * - 53
+     - The stage checks cells only, so a wire of an untouched net that the
+       router rips up goes unseen.
+     - low
+     - None in the stage: the frozen check's count of rerouted nets is compared
+       with the stage's count of touched nets.
+     - sign-off frozen ``nets_rerouted`` of tdf-metal
+   * - 54
+     - The final revision's global route also drops the reserve on M4, which
+       the specification did not state.
+     - low
+     - The specification states it with its reason.
+     - final revision's detailed route, 0 violations
+   * - 55
+     - M1 is drawn inside the cells and by the router, so the mask list could
+       take a router change on M1 for a base-layer change.
+     - low
+     - M1 is listed as a routing metal, and the M1 inside the cells is held by
+       the frozen check.
+     - make mask-list
+   * - 56
+     - The spare report runs only on the final revision, so revision 3's used
+       spares are never reported from its layout.
+     - low
+     - The report also runs on revision 3's routed DEF.
+     - make spare-report on both layouts
+   * - 57
+     - The change script accepts a pin on a clock or tie net, whose wires it
+       would destroy and route as a signal.
+     - low
+     - Such pins are refused.
+     - metal stage (none in the change)
+   * - 58
+     - Revision 3's utilization was counted from its own synthesized netlist,
+       which is not the netlist of its layout.
+     - low
+     - It is counted from the final revision's netlist and the DEF's spares,
+       since revision 3 adds no cell.
+     - make metal-routed-checks

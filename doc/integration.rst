@@ -4,9 +4,9 @@ Kava-TDF integration notes
 The chip carries eight ``tdf`` blocks, one for each 400GbE port. Each is a
 hard macro with its own header, verdict and AHB-Lite ports, and shares only the
 clocks, resets, supplies and scan control with its neighbors. ``make handoff``
-writes the views of each revision to ``build/handoff/base`` and
-``build/handoff/final``, and those of the 1.3 GHz grade to
-``build/handoff/fast``.
+writes the views of each revision to ``build/handoff/base``,
+``build/handoff/final`` and ``build/handoff/final_metal`` (revision 3), and
+those of the 1.3 GHz grade to ``build/handoff/fast``.
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +194,60 @@ configuration access to the lanes, which lengthens the wait for a lane memory
 by at most one cycle under load.
 
 The comparison of the two routed layouts, die, core and every pin with its
-layer, shape, edge and order, is written by ``make revision-compare``. For
+layer, shape, edge and order, is written by ``make revision-compare``, and
+``make final-compare`` and ``make metal-compare`` compare the final revision
+and revision 3 of release 1.3 with the base floorplan. For
 the layouts of the sign-off run ``signoff-03`` it found the same die (0, 0 to
 368.123, 186.222 um), the same core and the same 1,325 pin shapes: 1,155 on
 the south edge on M5 and M7, 136 on the west edge on M4 and M6, and 34 supply
 shapes on M9.
+
+Revision 3
+----------
+
+Revision 3 is the final revision changed in its metal layers only. Its ports,
+pins, clocks, modes, register map and timing budgets are the final
+revision's. Two things differ at the ports and registers: a verdict whose
+too-deep flag (bit 50) or truncated flag (bit 51) is set reads 0 in bits
+31:24, 39:32 and 63, and the revision field of ``ID`` reads 3. Software that
+must tell the revisions apart reads ``ID``.
+
+The final revision of release 1.3 carries 101 clusters of spare cells (1,919
+cells). Revision 3 is made from 32 of them, on the final revision's layout,
+with every cell, fill cell and pin where it was (sign-off's frozen check,
+``base_layers``). The chip orders anew only the masks in which the two GDS
+files differ, which the mask list (``make mask-list``) gives: M2 to M7 and V1
+to V6. The wells, fins, gates, active, select and threshold-voltage layers,
+the local interconnect, V0, M1 and the layers above M7 are unchanged.
+
+.. list-table:: Spares left on revision 3
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Left of those placed
+   * - two-input NAND, NOR
+     - NAND2x1, NOR2x1
+     - 100 and 98 of 101
+   * - two-input AND, OR
+     - AND2x2, OR2x2
+     - 276 of 303, 201 of 202
+   * - inverter, buffer, delay cell
+     - INVx2, BUFx4, HB1xp67
+     - 202 of 202, 101 and 101 of 101
+   * - AOI21, OAI21, XOR2, XNOR2, 2:1 mux (AO22)
+     - AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1
+     - 101 of 101 each
+   * - flip-flop, on the core clock's tree
+     - DFFHQNx1
+     - 101 of 101
+   * - tie-high, tie-low
+     - TIEHIx1, TIELOx1
+     - 101 of 101 each, the tie-low cells still holding the unused spares
+
+The views of revision 3 come from its routed layout with the final
+revision's constraints. A later change that needs a register takes a spare
+flip-flop, which is already a sink of the core clock's tree.
 
 1.3 GHz grade
 -------------

@@ -146,9 +146,10 @@ one verdict leaves in a cycle.
    * - 23:16
      - profile number
    * - 31:24
-     - term hits, bit *t* for term *t*
+     - term hits, bit *t* for term *t* (revision 3: 0 when bit 50 or 51 is set)
    * - 39:32
-     - action of the first term that hits, or 0 when none hits
+     - action of the first term that hits, or 0 when none hits (revision 3: 0
+       when bit 50 or 51 is set)
    * - 47:40
      - bytes stripped, over all layers
    * - 49:48
@@ -168,7 +169,12 @@ one verdict leaves in a cycle.
    * - 62
      - an IPv6 header was recognized in the final front (status bit 9)
    * - 63
-     - at least one term hits
+     - at least one term hits (revision 3: 0 when bit 50 or 51 is set)
+
+In revision 3 a verdict whose too-deep or truncated flag is set reports no
+term hit, because its key was built from a front that the parse could not
+finish. Only bits 31:24, 39:32 and 63 differ from the final revision, and only
+in such verdicts. The counters count as before, and the latency is unchanged.
 
 Layer types are 0 (none), 1 (VXLAN), 2 (GRE), 3 (MPLS) and 4 (GTP-U).
 
@@ -467,7 +473,7 @@ Registers
      - read
      - 0x5444 in bits 31:16, the lane count in bits 15:8 and the revision in
        bits 7:0 (1 for the base revision, 2 for the revision with range
-       predicates)
+       predicates, 3 for revision 3)
    * - 0xF004
      - ``COMMIT``
      - read, write

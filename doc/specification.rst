@@ -571,6 +571,159 @@ with the new operator. Slices between the commits see the lane off, which the
 terms that use it must tolerate, or the traffic is moved to a free profile
 first.
 
+Spare cells and revision 3
+--------------------------
+
+Revision 3 is a late functional change of the final revision, made after its
+base layers are fixed, so it is built from cells that the routed final
+revision already holds. A verdict whose too-deep flag (bit 50) or truncated
+flag (bit 51) is set reports no term hit: bits 31:24, 39:32 and 63 read 0.
+The revision field of ``ID`` reads 3. Ports, clocks, modes, configuration
+memories, the register map, the counters, the latency and the timing budgets
+are those of the final revision. The RTL, model and testbench of revision 3
+are the final revision's with the changes of ``eco/metal/``.
+
+Spare cells
+~~~~~~~~~~~
+
+The final revision's layout carries clusters of spare cells. Each cluster
+holds the cells below, with every signal input on the output of the cluster's
+own tie-low cell and no load on any output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+   * - two-input NAND, NOR
+     - NAND2x1, NOR2x1
+     - 1 each
+   * - two-input AND
+     - AND2x2
+     - 3
+   * - two-input OR
+     - OR2x2
+     - 2
+   * - inverter
+     - INVx2
+     - 2
+   * - buffer
+     - BUFx4
+     - 1
+   * - delay cell for hold
+     - HB1xp67
+     - 1
+   * - AOI21, OAI21
+     - AOI21x1, OAI21x1
+     - 1 each
+   * - XOR2, XNOR2
+     - XOR2x1, XNOR2x1
+     - 1 each
+   * - 2:1 mux (with a cluster inverter on the select)
+     - AO22x1
+     - 1
+   * - flip-flop
+     - DFFHQNx1
+     - 1
+   * - tie-high, tie-low
+     - TIEHIx1, TIELOx1
+     - 1 each
+
+All spare cells are LVT. A cluster holds 19 cells. Clusters stand on a square
+grid of 30 um pitch over the core. A grid point over a macro or its 2 um halo
+moves to the nearest point of the standard-cell area within 15 um, or is
+dropped. Further clusters are then added at the point of the standard-cell
+area farthest from any cluster until no point of a sample grid (2 um along
+every segment of every fourth row) is more than 20 um from one. The cells of a
+cluster are laid side by side, centered on its point. The bound is 25 um from any
+point of the standard-cell area to the center of the nearest cluster, and the
+5 um between 20 and 25 um is left for legalization and for the sample grid.
+Legalization moves a cluster's cells by up to a few microns, except in the
+row pieces, 0.27 or 0.54 um wide, between the east macros' halos and the
+core's edge, which hold port buffers. There the cells that fit are stacked
+along the piece, and the others go to the nearest row beyond the macro.
+The final revision's synthesized netlist has 50,753 cells, so at least 508
+spare cells (1%) are needed. The layout holds 101 clusters of 19, 1,919
+cells (3.8%), and its start utilization is 44.72% with them (run
+``spares-01``).
+
+The clusters are inserted by the flow after global placement and after the
+scan chains are stitched, and are legalized with the other cells. Cells and
+tie nets are marked dont-touch, so the repairs neither resize, buffer nor
+remove them. The chains take only the scan flops (SDFH), so the spare
+flip-flops stay out of them. The spare flip-flops are sinks of the core
+clock's tree, with D on the tie net and QN open: a metal-only change cannot
+add a clock branch, and a register with a tied clock would be an unclocked
+register in the timing checks. No other spare cell is on a clock net, and the
+tree builder uses cells of its own. The fabric clock has no spare register,
+since its logic is the AHB slave alone.
+
+A spare report gives the spares by kind, whether each is used, and the
+largest distance from a point of the standard-cell area to a cluster. It
+fails when that distance exceeds 25 um or the spares are fewer than 1% of the
+synthesized cells.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Revision 3 is mapped onto the spares as the gates below, written in
+``eco/metal/gates.txt`` in terms of register pins of the routed final
+revision. Registers keep their names through synthesis and layout, so the pins
+are found by name. A register's input (D) carries the value that it takes,
+and its QN output the inverted value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Gates
+   * - S8 flags clear (no too-deep, no truncated flag)
+     - two NOR2 of the D inputs of verdict bits 50 and 51, one for bits 31:24
+       and one for the rest
+   * - term hits, action and bit 63 cleared
+     - AND2 of each of the 17 D inputs with that NOR2, driving the D input
+   * - register index 0
+     - 9 AND2 of the QN outputs of ``bundle_address[9:0]``
+   * - engine not in ``READ`` (state 3)
+     - NOR2 of the QN outputs of ``state[1:0]``, NAND2 with the QN of
+       ``state[2]``
+   * - ``ID`` bit 0
+     - AND2 of the two, OR2 with the D input of ``read_data[0]``
+
+That is 32 gates: 27 AND2, 3 NOR2, a NAND2 and an OR2. The flag gate is
+doubled because its 17 loads lie in at least six clusters. The change stage
+starts from the final revision's routed database, maps each gate in order
+onto the nearest free spare of its kind (nearest to the mean of the places of
+the cells that it connects), moves the spare's inputs from the tie net and
+its output onto a net of its own, and moves the listed pins onto the gates'
+outputs. Only the nets that the change touches lose their wires. They are
+routed again over the kept global route, and every other wire, every cell and
+the fill stay as they were. The stage fails if a cell was added, moved or
+resized. Timing is mended only with spares and wires. Sign-off proves the
+change metal-only with its frozen check against the routed final revision
+(``base_layers``, pins, pin order and outline), and a mask list from the two
+GDS files names the layers that differ. Only routing metals and vias may
+differ. M1 counts as a routing metal, since the router draws pin access and
+via landings on it outside the cells, while the M1 inside the cells is held by
+the frozen check.
+
+The synthesized revision 3 netlist is the reference of sign-off's equivalence
+check, which proves the changed layout register by register.
+
+Layout changes of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's layout is built anew for the spares, and takes two
+changes with it. Its global route keeps no capacity reserve on M6, which is
+the only horizontal layer over the north macros and where the reserve of a
+tenth rounds to one whole track of nine in a gcell, nor on M4, which carries
+the FIFO memories' pins, at whose faces the rest of the overflow lay. Its layout constraints no
+longer time the setup of ``scan_mode``, which both sign-off modes hold
+constant and which the flow's setup repair otherwise spent on through the
+reset bypass. Its hold is still timed. The base revision and the 1.3 GHz
+grade keep their constraints and settings.
+
 1.3 GHz grade
 -------------
 
