@@ -49,8 +49,11 @@ whose places the final revision takes from the base floorplan, so no macro
 was moved.
 
 With the release's spare insertion (101 clusters, after the review cases 48
-and 49 and a bound of 20 um) the same setting left 4 edges at the first route
-and 2 after repair, one track each. Detailed routing finished with no
+and 49 and a bound of 20 um) the same setting left 2 edges at the first route
+and 2 after repair (record run ``signoff-16``, as in its trial build), one
+track each, both on M2 at x = 202 um and y = 74
+to 79 um, in the band between the third FIFO memory (top at y = 59.8 um) and
+the value memory ``g_value[4]`` (bottom at y = 99.4 um). Detailed routing finished with no
 violation in every attempt. The target of no overflow before detailed routing
 is missed after three attempts, with 1 to 2 edges left where release 1.2 had
 38. It stays in ``signoff/pending``.
