@@ -2,29 +2,35 @@
 FINAL_GDS ?= build/final/flow/results/asap7/tdf/final/6_final.gds
 METAL_GDS ?= build/final/flow/results/asap7/tdf/final_metal/6_final.gds
 MASK_DIR ?= build/metal/checks
-MASK_CASE_DIR ?= build/checks/masks
+MASK_CASE_DIR ?= build/checks/mask_list_case
+MASK_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-# the cells' drawings carry a placement blockage layer (31/0) that the platform's layer map does not name
-MASK_LIST = $(PYTHON_EXE) scripts/mask_list.py --extra-layer 31/0=blockage --threads 4
+# the GDS merge writes the DEF's placement blockages into the top cell on layer 31/0, a number that the
+# platform's layer map leaves free, so the layer is named here and held fixed like a base layer
+MASK_LIST = $(MASK_PYTHON) scripts/mask_list.py --extra-layer 31/0=PLACEMENT_BLK --threads 4
 
-.PHONY: mask-list mask-list-case
+.PHONY: mask-list mask-list-case mask-python
 
-mask-list:
-	test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE names no Python with the layout module"; exit 1; }
+mask-python:
+	@$(MASK_PYTHON) -c "import klayout.db" || { echo "FAIL $(MASK_PYTHON) cannot import klayout.db"; exit 1; }
+
+mask-list: mask-python
 	mkdir -p $(MASK_DIR)
 	$(MASK_LIST) $(FINAL_GDS) $(METAL_GDS) -o $(MASK_DIR)/mask_list.txt > $(MASK_DIR)/mask_list.log 2>&1; \
-		status=$$?; grep "^masks re-ordered\|^FAIL\|^PASS" $(MASK_DIR)/mask_list.txt $(MASK_DIR)/mask_list.log; exit $$status
+		status=$$?; grep -h "^masks re-ordered\|^FAIL\|^PASS\|Error" $(MASK_DIR)/mask_list.log; exit $$status
 
-# a gate layer that differs and a layer that the map does not name must fail; a change of metals and vias passes
-mask-list-case:
-	test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE names no Python with the layout module"; exit 1; }
-	mkdir -p $(MASK_CASE_DIR)
-	$(PYTHON_EXE) tests/cases/mask_list_case.py $(MASK_CASE_DIR)
-	$(MASK_LIST) $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/good.gds -o $(MASK_CASE_DIR)/good.txt > $(MASK_CASE_DIR)/good.log 2>&1 || \
+# two small pairs made at run time: metals and vias changed alone must pass; a gate changed in a cell, or a
+# layer that the map does not name, must fail
+mask-list-case: mask-python
+	rm -rf $(MASK_CASE_DIR)
+	$(MASK_PYTHON) tests/cases/mask_list_case.py $(MASK_CASE_DIR)
+	$(MASK_LIST) $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/good.gds > $(MASK_CASE_DIR)/good.log 2>&1 || \
 		{ cat $(MASK_CASE_DIR)/good.log; exit 1; }
-	$(MASK_LIST) $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/bad.gds -o $(MASK_CASE_DIR)/bad.txt > $(MASK_CASE_DIR)/bad.log 2>&1; \
+	grep "^masks re-ordered: M1 (19/0), M2 (20/0), V1 (21/0), V2 (25/0), M3 (30/0)$$" $(MASK_CASE_DIR)/good.log
+	grep "^other routing datatypes differing: M2 label (20/2)$$" $(MASK_CASE_DIR)/good.log
+	grep "^PASS mask list" $(MASK_CASE_DIR)/good.log
+	$(MASK_LIST) $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/bad.gds > $(MASK_CASE_DIR)/bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL base layer Gate 7/0 (drawing) differs: XOR polygons 4, area 0.004320 um2" $(MASK_CASE_DIR)/bad.log
+	$(MASK_LIST) $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/unknown.gds > $(MASK_CASE_DIR)/unknown.log 2>&1; \
 		test $$? -eq 1
-	grep "^FAIL" $(MASK_CASE_DIR)/bad.txt
-	$(MASK_LIST) $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/unknown.gds -o $(MASK_CASE_DIR)/unknown.txt > $(MASK_CASE_DIR)/unknown.log 2>&1; \
-		test $$? -eq 1
-	grep "^FAIL layer 63/0 is not named" $(MASK_CASE_DIR)/unknown.txt
+	grep "^FAIL layer 63/0 is not named by the layer map" $(MASK_CASE_DIR)/unknown.log

@@ -11,7 +11,6 @@ from pathlib import Path
 import klayout.db as db
 
 ROUTING = re.compile(r"^(M[1-9]|V[1-8])$", re.IGNORECASE)
-TILE_UM = 20.0
 MAX_WINDOWS = 100000
 
 
@@ -242,16 +241,19 @@ class Differences:
             if len(boxes) + len(outers) * len(transforms) > MAX_WINDOWS:
                 return None
             boxes += [box.transformed(outer * trans) for outer in outers for trans in transforms]
+        # a region drops boxes without area, and a cell that holds only texts on a layer has such a box
         region = db.Region()
         for box in boxes:
-            region.insert(box)
+            region.insert(box.enlarged(1, 1))
         return region
 
 
-def tiled_xor(final, metal, key, window, threads):
+# XOR in tiles on several threads; only the pieces that touch a tile edge are merged again, because merging the
+# whole result of two unrelated layouts took longer than the XOR itself
+def tiled_xor(final, metal, key, window, threads, tile):
     processor = db.TilingProcessor()
     processor.dbu = final.layout.dbu
-    processor.tile_size(TILE_UM, TILE_UM)
+    processor.tile_size(tile, tile)
     processor.threads = threads
     empty = db.Region()
     frame = db.Box()
@@ -263,16 +265,22 @@ def tiled_xor(final, metal, key, window, threads):
             processor.input(name, side.layout, side.top.cell_index(), index)
             frame += side.top.bbox(index)
     if window is None:
-        processor.queue("_output(o, a ^ b)")
+        xor = "(a ^ b)"
     else:
         processor.input("w", window)
         frame = frame & window.bbox()
-        processor.queue("_output(o, (a & w) ^ (b & w))")
-    result = db.Region()
-    processor.output("o", result)
+        xor = "((a & w) ^ (b & w))"
+    processor.queue(f"var x = {xor} & _tile; var edges = _tile.edges; "
+                    "_output(whole, x.not_interacting(edges)); _output(cut, x.interacting(edges))")
+    whole = db.Region()
+    cut = db.Region()
+    processor.output("whole", whole)
+    processor.output("cut", cut)
     processor.frame = frame.to_dtype(final.layout.dbu).enlarged(0.01)
     processor.execute("mask list")
-    return result.merged()
+    whole.merged_semantics = False
+    cut.merge()
+    return whole.count() + cut.count(), whole.area() + cut.area()
 
 
 def text_difference(final, metal, key, window):
@@ -284,7 +292,8 @@ def text_difference(final, metal, key, window):
         if window is None:
             texts = db.Texts(side.top.begin_shapes_rec(index))
         else:
-            iterator = db.RecursiveShapeIterator(side.layout, side.top, index, window, True)
+            # touching, not overlapping: a text has a box without area, which never overlaps a window
+            iterator = db.RecursiveShapeIterator(side.layout, side.top, index, window, False)
             texts = db.Texts(iterator).interacting(window)
         for text in texts.each():
             counts[(text.string, text.x, text.y)] += sign
@@ -301,9 +310,18 @@ def main():
                         help="name a layer that the map lacks; it must not differ, like a base layer")
     parser.add_argument("--full", action="store_true", help="XOR whole layers rather than the windows around changes")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--tile", type=float, default=20.0, help="tile size of the XOR in um")
     parser.add_argument("-o", "--output", help="report file, written besides standard output")
     args = parser.parse_args()
     report = Report()
+    try:
+        compare(args, report)
+    except RuntimeError as error:
+        report.fail(f"compare stopped: {error}")
+    return report.finish(args.output)
+
+
+def compare(args, report):
     report.add(f"mask list of {args.metal} (METAL) against {args.final} (FINAL)")
 
     # layer names
@@ -311,13 +329,13 @@ def main():
         names, map_files = read_layer_map(args.layer_map)
     except (OSError, ValueError, ElementTree.ParseError) as error:
         report.fail(f"layer map {args.layer_map} unreadable: {error}")
-        return report.finish(args.output)
+        return
     report.add(f"layer map: {', '.join(str(file) for file in map_files)}")
     for extra in args.extra_layer:
         match = re.fullmatch(r"(\d+)/(\d+)=(\S+)", extra)
         if not match:
             report.fail(f"--extra-layer {extra} is not L/D=NAME")
-            return report.finish(args.output)
+            return
         names[(int(match[1]), int(match[2]))] = (match[3], "drawing", "--extra-layer")
         report.add(f"named on the command line: {match[3]} {match[1]}/{match[2]}")
 
@@ -332,17 +350,20 @@ def main():
         except (RuntimeError, ValueError) as error:
             report.fail(f"{label} GDS {path} unreadable: {error}")
     if len(sides) < 2:
-        return report.finish(args.output)
+        return
     final, metal = sides
     if abs(final.layout.dbu - metal.layout.dbu) > 1e-12:
         report.fail(f"database units differ: {final.layout.dbu} um in FINAL, {metal.layout.dbu} um in METAL")
-        return report.finish(args.output)
+        return
     if final.top.name != metal.top.name:
         report.fail(f"top cell {final.top.name} in FINAL, {metal.top.name} in METAL")
     report.add(f"top cell {final.top.name}, database unit {final.layout.dbu} um")
     report.add()
 
     keys = sorted(set(final.layers) | set(metal.layers))
+    if not keys:
+        report.fail("neither GDS draws any layer")
+        return
     classes = {}
     for key in keys:
         if key not in names:
@@ -383,19 +404,19 @@ def main():
         else:
             window = None
             note.append("only in FINAL" if key in final.layers else "only in METAL")
-        xor = tiled_xor(final, metal, key, window, args.threads)
+        count, area = tiled_xor(final, metal, key, window, args.threads, args.tile)
+        area *= final.layout.dbu ** 2
         texts = text_difference(final, metal, key, window)
-        area = xor.area() * final.layout.dbu ** 2
-        if xor.is_empty() and texts == 0:
+        if count == 0 and texts == 0:
             same.append((name, label, classes[key]))
             continue
         if classes[key] == "metal" and name.upper() == "M1":
             note.append("metal mask, also drawn inside the standard cells")
         if source == "--extra-layer":
             note.append("named on the command line")
-        rows.append((name, label, classes[key], purpose, xor.count(), area, texts, ", ".join(note)))
+        rows.append((name, label, classes[key], purpose, count, area, texts, ", ".join(note)))
         if classes[key] == "base":
-            report.fail(f"base layer {name} {label} ({purpose}) differs: XOR polygons {xor.count()}, "
+            report.fail(f"base layer {name} {label} ({purpose}) differs: XOR polygons {count}, "
                         f"area {area:.6f} um2, texts {texts}")
     for key in keys:
         if classes[key] == "unknown":
@@ -468,7 +489,6 @@ def main():
     report.add(f"masks re-ordered: {', '.join(masks) if masks else 'none'}")
     if others:
         report.add(f"other routing datatypes differing: {', '.join(others)}")
-    return report.finish(args.output)
 
 
 if __name__ == "__main__":

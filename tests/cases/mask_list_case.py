@@ -4,10 +4,27 @@ from pathlib import Path
 
 import klayout.db as db
 
-WELL, FIN, GATE, ACTIVE, NSELECT, PSELECT = (1, 0), (2, 0), (7, 0), (11, 0), (12, 0), (13, 0)
-LIG, LISD, V0, M1, M1_PIN, V1, M2, M2_PIN, M2_LABEL = (16, 0), (17, 0), (18, 0), (19, 0), (19, 251), (21, 0), \
-    (20, 0), (20, 251), (20, 2)
-V2, M3, SLVT, BOUNDARY, DIEAREA, PLACEMENT_BLOCKAGE = (25, 0), (30, 0), (97, 0), (100, 0), (235, 0), (31, 0)
+WELL = (1, 0)
+FIN = (2, 0)
+GATE = (7, 0)
+ACTIVE = (11, 0)
+NSELECT = (12, 0)
+PSELECT = (13, 0)
+LIG = (16, 0)
+LISD = (17, 0)
+V0 = (18, 0)
+M1 = (19, 0)
+M1_PIN = (19, 251)
+M2 = (20, 0)
+M2_LABEL = (20, 2)
+M2_PIN = (20, 251)
+V1 = (21, 0)
+V2 = (25, 0)
+M3 = (30, 0)
+PLACEMENT_BLOCKAGE = (31, 0)
+SLVT = (97, 0)
+BOUNDARY = (100, 0)
+DIEAREA = (235, 0)
 UNNAMED = (63, 0)
 
 
@@ -65,12 +82,14 @@ def build(variant):
     box(top, M2, 200, 800, 2008, 880)
     box(top, M2, 3656, 800, 5500, 880)
     box(top, M2_PIN, 5420, 800, 5500, 880)
-    top.shapes(layout.layer(*M2_LABEL)).insert(db.Text("hdr_valid", db.Trans(5460, 840)))
+    label = top.shapes(layout.layer(*M2_LABEL))
 
-    # metal-only change: the second net reaches another inverter through M3
+    # metal-only change: the second net reaches another inverter through M3, and its label moves
     if variant == "final":
         top.insert(db.CellInstArray(via12.cell_index(), db.Trans(3696, 840)))
+        label.insert(db.Text("hdr_valid", db.Trans(5460, 840)))
     else:
+        label.insert(db.Text("hdr_valid", db.Trans(5440, 840)))
         via23 = via(layout, "VIA_VIA23", M2, V2, M3)
         top.insert(db.CellInstArray(via12.cell_index(), db.Trans(5424, 840)))
         top.insert(db.CellInstArray(via23.cell_index(), db.Trans(3696, 1400)))
