@@ -151,9 +151,36 @@ signoff-metal: metal-layouts
 	wait $$final || status=1; \
 	wait $$metal || status=1; \
 	tail -1 build/signoff-tdf-final.log build/signoff-tdf-metal.log; \
+	$(MAKE) final-spare-checks || status=1; \
+	$(MAKE) metal-checks || status=1; \
+	exit $$status
+
+# either level alone, on the same two layouts, for a run that signs off one of them again
+.PHONY: signoff-final-spares signoff-revision-3 final-spare-checks metal-checks
+
+signoff-final-spares: metal-layouts
+	status=0; \
+	signoff run signoff/tdf-final.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-tdf-final.log 2>&1 || status=1; \
+	tail -1 build/signoff-tdf-final.log; \
+	$(MAKE) final-spare-checks || status=1; \
+	exit $$status
+
+signoff-revision-3: metal-layouts
+	status=0; \
+	signoff run signoff/tdf-metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-tdf-metal.log 2>&1 || status=1; \
+	tail -1 build/signoff-tdf-metal.log; \
+	$(MAKE) metal-checks || status=1; \
+	exit $$status
+
+final-spare-checks:
+	status=0; \
 	$(MAKE) final-routed-checks || status=1; \
 	$(MAKE) final-compare || status=1; \
 	$(MAKE) spare-report || status=1; \
+	exit $$status
+
+metal-checks:
+	status=0; \
 	$(MAKE) spare-report SPARE_DEF=$(METAL_ROUTED_DEF) SPARE_DIR=$(METAL_CHECKS) || status=1; \
 	$(MAKE) metal-routed-checks || status=1; \
 	$(MAKE) metal-compare || status=1; \

@@ -1,6 +1,7 @@
 include = "signoff/tdf.limits.toml"
 name = "tdf-final"
 design = "build/final/design.json"
+patience = 2
 
 [files]
 synth = "build/final/synth/tdf.v"

@@ -1,6 +1,7 @@
 include = "signoff/tdf.limits.toml"
 name = "tdf-metal"
 design = "build/metal/design.json"
+patience = 2
 
 [files]
 synth = "build/metal/synth/tdf.v"
