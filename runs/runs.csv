@@ -84,3 +84,9 @@ fast-15,ced6c3a,post-route repair grade trial,,,8.2,4,0,,,release 1.2 flow with 
 fast-16,ced6c3a,post-route repair grade trial,15.9,0,4.0,2,0,,,release 1.2 flow with no M6 capacity reserve at global route only, on fast-10's clock tree database (not a release input): 40 edges at first and 2 after repair (router's count); hold buffers at global route 3918; post-route repair 33 cells and 66 nets; 71617 routed standard cells; SLVT 25.2%; sign-off --only slack setup +15.9 hold +4.0 (other checks not run)
 signoff-15,ced6c3a,release sign-off grade,24.5,0,5.0,31,0,10237,44.44,clean make signoff-fast --release from a fresh clone beside the locked files: SIGNOFF PASS 30 with lock 3 of 3 and record 23 of 23; figures equal to signoff-14 to the last digit; own checks pass; 1 h 35 min; largest process 10.6 GB; machine peak 24.8 GB; a first start at 19:28 stopped after two minutes (picture target started on its build folder)
 ci-06,fec14a2,CI dry run,,,,,,,,fresh clone of main after the release records as root with an empty HOME on an idle machine: .ci/run passed 21 of 21 steps in 808 s (13 min 28 s)
+final-ovf-1,94979be,global route final trial,,,,7,,,,final revision with its first spare insertion (62 clusters) and no global-route reserve on M6 (working copy before 94979be): 56 edges at the first route (M4 43 M2 12 M3 1) and 7 after repair from 38 and 24 in release 1.2; detailed route no violation
+final-ovf-2,94979be,global route final trial,,,,1,,,,no reserve on M4 and M6: 1 edge at the first route and 1 after repair (M2 at x 202 um above the third FIFO memory); the setting of the release
+final-ovf-3,94979be,global route final trial,,,,1,,,,as final-ovf-2 and M2 reserve 10% instead of 15%: 2 edges at the first route (M2 1 M3 1) and 1 after repair; not taken
+layouts-03,219ca16,base and grade layouts compared,,,,,,,,working copy holding the release 1.3 changes to flow/config.mk tools/synth.tcl and tools/tools.mk at 4 threads: base and grade routed DEFs and netlists (before and after the grade's repair) identical byte for byte to release 1.2's builds
+ci-07,eb3b00e,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside the first 18 minutes of signoff-16: .ci/run passed 25 of 25 steps in 18 min 1 s
+signoff-16,eb3b00e,record sign-off final with spares and revision 3,26.2,0,6.3,2,0,11303,44.72,clean make signoff-metal --record: tdf-metal SIGNOFF PASS 29 and 20 figures written; tdf-final 25 passed and clocks sdc constrained exceptions ended in errors (timing audit past its hour); 101 spare clusters 1919 cells 24.20 um; metal change 32 spares 80 nets rerouted 0 cells added removed resized moved; mask list M2-M7 V1-V6; own checks pass; 1 h 53 min; largest process 12.3 GB; machine peak 39.0 GB
