@@ -48,9 +48,11 @@ holds three AND2, so the 17 AND2 came from seven clusters, the farthest
 34.7 um from the pins that its gate connects.
 
 Sign-off of revision 3 in the same run compared its layout with the routed
-final revision (frozen: ``base_layers``, pins, pin order and outline). The
-mask list (``make mask-list``) compared the two GDS files in 54 s and found
-only M2 to M7 and V1 to V6 changed; the wells, fins, gates, active, select and
+final revision (frozen: ``base_layers``, pins, pin order and outline) and
+passed: 0 cells added, removed, resized or moved, and 80 nets rerouted, three
+more than the stage destroyed, which the detailed router took up to clear its
+violations. The mask list (``make mask-list``, 54 s on the trial build of the
+same layouts) found only M2 to M7 and V1 to V6 changed; the wells, fins, gates, active, select and
 threshold-voltage layers, LIG, LISD, V0, M1 and M8 to M9 are identical, and
 both files hold the same 258,779 placed cell instances.
 
