@@ -61,5 +61,10 @@ is proved by the equivalence checks of sign-off, which compare the changed
 layout with revision 3's synthesized netlist and with its RTL. The
 equivalence checker, run on the final revision's routed netlist against
 revision 3's RTL before the change, stops at the first differing point
-(``verdict_data[24]``), so it cannot list all that must change. No check
-compares the change list with the RTL difference point by point.
+(``verdict_data[24]``), so it cannot list all that must change. A
+structural compare of the two synthesized netlists (a throwaway script that
+hashed the input logic of every register, clock gate, macro and output, not
+kept in the project) found 5,868 of 12,181 such points changed in structure,
+because synthesis maps the whole block afresh, so structure cannot locate the
+change either. The 18 points that the change list drives were among them. No
+check compares the change list with the RTL difference point by point.
