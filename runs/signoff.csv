@@ -47,19 +47,19 @@ tdf-final,bench_latency_three_layer_cycles,20
 tdf-final,bench_mpps,600
 tdf-final,bench_mpps_mixed,599.9
 tdf-final,bench_mpps_random,565
-tdf-final,cell_area_um2,10939.2
+tdf-final,cell_area_um2,11303.1
 tdf-final,core_area_um2,66105.7
 tdf-final,die_area_um2,68552.6
 tdf-final,excepted_endpoints,1198
 tdf-final,exceptions,12
-tdf-final,hold_slack_ns,0.005173
+tdf-final,hold_slack_ns,0.006271
 tdf-final,max_delays_ns,0.833
 tdf-final,period_ns,0.833
-tdf-final,power_mw,150.108
-tdf-final,setup_slack_ns,0.046641
+tdf-final,power_mw,151.352
+tdf-final,setup_slack_ns,0.026202
 tdf-final,synth_cells,50753
 tdf-final,timed_endpoints,52709
-tdf-final,wire_length_um,1.27527e+06
+tdf-final,wire_length_um,1.29682e+06
 tdf-metal,bench_cycles,22267
 tdf-metal,bench_latency_in_flight_cycles,15
 tdf-metal,bench_latency_plain_cycles,10
