@@ -79,7 +79,8 @@ spare-images:
 	$(FLOW_ENV) DEF_FILE=$(FINAL_ROUTED_DEF) IMAGE_FILE=$(SPARE_IMAGES)/tdf_final_spares.png IMAGE_CHANGE=0 \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/spares_image.tcl
 	$(FLOW_ENV) DEF_FILE=$(METAL_ROUTED_DEF) IMAGE_FILE=$(SPARE_IMAGES)/tdf_metal_change.png IMAGE_CHANGE=1 \
+		CORNER_IMAGE_FILE=$(SPARE_IMAGES)/tdf_metal_change_corner.png \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/spares_image.tcl
-	for image in final_spares metal_change; do \
+	for image in final_spares metal_change metal_change_corner; do \
 		magick $(SPARE_IMAGES)/tdf_$$image.png +dither -colors 40 -strip PNG8:doc/images/tdf_$$image.png || exit 1; \
 	done
