@@ -128,3 +128,89 @@ channels without rows (run record ``fast-channels``); the grade's late hold
 repair (3,381 buffers after routing); the random mix below line rate at
 1.2 GHz; the placement slack of the first trial netlist; the M4 track grid
 that the macro check does not test.
+
+Targets and results of the grade
+--------------------------------
+
+The grade's release 1.1 figures come from runs ``signoff-06`` (8dec024),
+``signoff-10`` (76fe10c) and ``signoff-13`` (6e1818d), which gave the same
+figures to the last digit, and from their own checks. The release runs
+``signoff-08`` and ``signoff-11`` gave the figures of their levels' records to
+the last digit. The grade's limits are those of the 1.2 GHz revisions with the
+core clock at 769 ps. Release 1.2 reworked the grade's layout, so the README
+now gives the grade's release 1.2 column, and the release 1.1 column is kept
+here as the README gave it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.3 GHz grade, release 1.1
+   * - setup, ``func``, SS (0.63 V, 100 C, 5% OCV): WNS and TNS
+     - 0 ps at 833 ps (grade 769 ps)
+     - +11.1 ps, TNS 0
+   * - setup, ``func``, TT and FF
+     - 0 ps
+     - +94.7 and +139.3 ps
+   * - hold, ``func``, FF / TT / SS
+     - 0 ps
+     - +13.0 / +19.6 / +29.3 ps
+   * - setup, ``shift``, SS, at 10 ns: WNS and TNS
+     - 0 ps
+     - +327.2 ps, TNS 0
+   * - hold, ``shift``, FF / TT / SS
+     - 0 ps
+     - +13.0 / +19.6 / +29.3 ps
+   * - header, ready and verdict delays outside the block
+     - 375, 415, 335 ps (grade limits 346, 383, 309 ps)
+     - 375, 415, 335 ps
+   * - throughput, two passes a slice, as the bench prints it (slices per
+       cycle at 1.2 GHz) and at the block's clock
+     - at least 595 Mpps
+     - 600, which is 650 Mpps at 1.3 GHz
+   * - throughput, repeating mixes of one to three passes
+     - at least 595 Mpps
+     - 599.9, which is 649.9 Mpps at 1.3 GHz
+   * - throughput, seeded random mix of one to three passes
+     - none at 1.2 GHz; at least 595 Mpps at 1.3 GHz
+     - 565, which is 612.1 Mpps at 1.3 GHz
+   * - latency, untunneled and three layers, idle block
+     - at most 13 and 25 cycles
+     - 10 and 20 cycles
+   * - static IR drop, VDD and VSS
+     - at most 3% per rail
+     - 1.57% and 1.58%
+   * - power, typical corner, workload run
+     - none
+     - 160.2 mW
+   * - SLVT share of routed cells
+     - at most 28%
+     - 22.3% of 85,091
+   * - start utilization (synthesized cells and macros over the core)
+     - 44% base, at most 48% final and grade
+     - 44.44%
+   * - die area
+     - 68,500 to 68,600 um2
+     - 68,552.6 um2
+   * - standard cells, synthesis (buffers and ties aside)
+     - about 48,000 (ceiling 144,000)
+     - 50,817
+   * - outline and pins against the base
+     - identical
+     - identical die, core and 1,293 pins
+   * - global route overflow before detailed routing
+     - 0
+     - 29 gcell edges, 18 after repair (open)
+   * - coverage, lines and branches
+     - at least 90%
+     - 100% and 98.99%
+   * - mutants caught, all and control
+     - 85% and 70%
+     - 30 of 30, 20 of 20
+   * - scan shift through all 16 chains, routed netlist
+     - every chain
+     - 16 of 16
+   * - four-state reset, routed netlist
+     - no control output unknown
+     - passed

@@ -140,3 +140,20 @@ with an empty HOME, beside the grade's release run: 21 of 21 steps passed in
 records, pictures and the wording of the project's own pending row, which no
 check reads. A second dry run, ``ci-06``, on a fresh clone of fec14a2 (the
 release records in) passed 21 of 21 steps in 808 s.
+
+The grade's targets in release 1.2, against release 1.1, as the README gave
+them at release 1.3:
+
+.. csv-table::
+   :header-rows: 1
+   :delim: |
+
+   Figure | Release 1.1 | Release 1.2 | Target
+   north channels holding their full rows | 3 of 9, 3 with none and 3 with part | 9 of 9 | every channel, met
+   hold buffers before routing | 16,955 | 7,803 (scan links at CTS: 140 endpoints, from 5,272) | fewer, met
+   post-route repair: cells inserted or resized, nets rerouted | 4,408, 8,046 | 92, 182 | at most 100 and 1,000, met
+   global route overflow after repair, gcell edges | 18 | 31 | 0, missed after three attempts (open)
+   routed standard cells | 85,091 | 71,092 | fewer, met
+   power, typical corner, workload run | 160.2 mW | 156.8 mW | lower, met
+   setup SS / hold FF at sign-off | +11.1 / +13.0 ps | +24.5 / +5.0 ps, TNS 0 | at least +11.1 / +3 ps, met
+   SLVT share | 22.3% | 25.1% | at most 28%, met

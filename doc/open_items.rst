@@ -1,0 +1,181 @@
+Open items and limitations
+==========================
+
+Every level of Kava-TDF has ended in SIGNOFF PASS, and every level but the
+final revision with its spare cells has a release run that passed. The items
+below stay open, each with the project's pending row in ``signoff/pending`` or
+the run record under ``runs/`` that holds its figures. The pending row is the
+project's own and names no check of the sign-off command, so it does not
+enter the verdict.
+
+Release 1.3 not closed
+----------------------
+
+:Run record: ``release-1.3``
+
+The final revision with spares has its record (``signoff-17``, SIGNOFF PASS
+with 29 checks at 84c5a67), and revision 3's release run ``signoff-18``
+passed with 30 checks. The final revision's release run, ``signoff-19``, is
+not yet finished, so release 1.3 has no commit yet.
+
+Global route overflow
+---------------------
+
+:Pending row: ``flow:global_route_overflow``
+:Run records: ``route-overflow``, ``fast-plan``, ``fast-recovery``,
+   ``final-overflow``
+
+Global routing ends with overflow on the base, the final revision and the
+grade before detailed routing, which then finishes with no violation. Each edge is one track over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Overflow before detailed routing
+     - Attempts that did not remove it
+   * - base
+     - 11 gcells, on M6 at the north pin faces
+     - four trials (``route-overflow``)
+   * - final revision, release 1.3
+     - 2 gcell edges at the first global route and after repair, from 38 and
+       24 in release 1.2
+     - three attempts at its global route (``final-overflow``)
+   * - 1.3 GHz grade, release 1.2
+     - 31 gcell edges after the repair at global route (``fast-10``), 43
+       before it
+     - three north rows and a wider keep-out at the FIFO pin faces
+       (``fast-plan``), then cell padding and placement density 0.30 and 0.25
+       (``fast-recovery``)
+
+On the base, the value memories' read data crosses the north macros on M6 to
+the lane logic beside the key register.
+
+The final revision's three attempts left 7 edges with no reserve on M6, 1 with
+no reserve on M4 and M6 (the setting of the release), and 1 with M2's reserve
+cut to 10% as well. Both edges that remain lie on M2 at x = 202 um, y = 74 to
+79 um, in the band between the third FIFO memory and the value memory
+``g_value[4]`` above it, whose places the final revision takes from the base
+floorplan.
+
+On the grade the edges are horizontal. They lie where long nets of the outer
+parser cross x = 202 um below the middle channel, and in gcells that the
+north macros partly cover. The best attempt (density 0.30, 6 edges) cost 217
+post-route repair cells against the 100 allowed, so it was not taken. Seeds
+of one setting ranged from 8 to 33 edges. A study found a cause that a setting
+removes: the flow's 10% reserve takes one whole track of M6's nine in a
+gcell, and over the macros M6 is the only horizontal layer. Without it the
+release flow left 2 edges (at global route only, run ``fast-16``, 33
+post-route repair cells) or 4 (from the floorplan on, ``fast-15``). It was
+found after the grade's record run had started, so it is the candidate fix
+for the grade's next release.
+
+Hold padding of the grade
+-------------------------
+
+:Run record: ``fast-recovery`` (run ``hold-01``)
+
+The grade's hold padding is now mostly on functional paths between registers
+behind different clock gates (2,724 of 3,724 endpoints at global route). The
+clock tree's skew sets it, and no scan ordering moves it.
+
+``scan_mode`` timed by the layout constraints
+---------------------------------------------
+
+:Run record: ``fast-recovery``
+:Design review: case 45
+
+The grade's layout constraints time ``scan_mode`` at 769 ps, which no
+sign-off mode does, so the flow's setup repair spends on paths from
+``scan_mode`` to clock gate enables. The final revision's own layout
+constraints no longer time its setup. At 833 ps those paths had kept +71 to
++104 ps at placement, after the clock tree and at global route in release
+1.2's final layout, so the final revision's repair had spent nothing on them.
+
+Revision 3's change list
+------------------------
+
+:Run record: ``metal-01``
+
+The change list (``eco/metal/gates.txt``) is written by hand from the RTL
+difference and proved by the equivalence checks of sign-off. The equivalence
+checker stops at the first differing point, and a structural compare of the
+two synthesized netlists found 5,868 of 12,181 register and output inputs
+changed in structure. No script derives the list from the two netlists.
+
+Wires of the metal-only change
+------------------------------
+
+:Run records: ``signoff-16``, ``metal-01``
+
+The change stage destroys the wires of the nets that it touches, and the
+router reroutes a few neighbors as well (3 in ``signoff-16``, 80 nets in all
+against the stage's 77). Only the frozen check's count shows them.
+
+Masks re-ordered by revision 3
+------------------------------
+
+:Run records: ``metal-01``, ``release-1.3``
+
+Revision 3 re-orders twelve masks (M2 to M7 and V1 to V6) for 32 gates. The
+change's incremental route may use every signal layer (M2 to M7), and it took
+wires on all of them. A metal-only change usually restricts its routing to a
+few layers to cut the masks that it re-orders. Revision 3's layout is not
+changed in release 1.3, and a restricted route is left to a later release.
+
+Split spare clusters
+--------------------
+
+:Run record: ``spares-01``
+
+Spare clusters that fall into the narrow row pieces between the east macros'
+halos and the core's edge are split by legalization, the wider cells about
+15 um from the rest.
+
+Checks of the grade outside CI
+------------------------------
+
+:Run record: ``fast-recovery``
+:Design review: cases 40 and 42
+
+The grade's restitched chains are checked by the scan shift of the routed
+netlist and by the stitch itself, not in CI, which does not build the grade's
+layout. The row check leaves the channel mouths and the row's end bands
+unchecked.
+
+Random mix below line rate
+--------------------------
+
+:Run record: ``bench-03``
+
+A seeded random mix of one to three passes reaches 565 Mpps at 1.2 GHz, below
+line rate, as the specification derives (section "Input, FIFO and head
+queue"). No target applies to it at 1.2 GHz. The grade reaches 612 Mpps with
+it.
+
+Placement slack of the first trial netlist
+------------------------------------------
+
+:Run: ``place-01`` in ``runs/runs.csv``
+
+Placement before repair reached -48 ps on the first trial netlist, against
+about -42 ps asked of it. The routed layouts meet setup at the slow corner
+with +43.2 ps on the base and +26.2 ps on the final revision with spares and
+on revision 3, at 1.2 GHz, and with +24.5 ps on the grade at 1.3 GHz.
+
+M4 track grid of the north macros
+---------------------------------
+
+:Design review: case 33
+
+The macro check does not test that the north macros sit on the M4 track grid,
+which only the placement script keeps.
+
+Estimated macro views
+---------------------
+
+:Integration notes: section "Power"
+
+Timing figures that cross the SRAM macros rest on their typical-only views
+with a 10% derate, and power and drop take the macros at the statement of
+work's estimates (3 mW and 2 mW each), so those figures are estimates.
