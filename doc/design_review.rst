@@ -11,9 +11,11 @@ review of the 1.3 GHz grade's limits and specification before its layout runs,
 case 36 from a reading of the grade's placement and congestion pictures
 for release 1.1, and cases 37 to 45 from a review of the grade's plan for
 release 1.2 (rows made anew, scan order by clock net, repair margins,
-overflow) before its runs, and cases 46 to 58 from a review of the spare-cell
+overflow) before its runs, cases 46 to 58 from a review of the spare-cell
 plan and the metal-only change of revision 3 against the specification,
-before the record runs of release 1.3.
+before the record runs of release 1.3, and cases 59 to 65 from a review of
+the compact derivative's floorplan plan against the specification and the
+flow settings, before its first trial layout.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +511,59 @@ before the record runs of release 1.3.
      - It is counted from the final revision's netlist and the DEF's spares,
        since revision 3 adds no cell.
      - make metal-routed-checks
+   * - 59
+     - Every earlier layout kept its last overflow where a FIFO memory and a
+       value memory close the same column, and the derivative has two such
+       columns, 16.7 um each, so zero overflow before detailed routing is
+       out of reach as the plan was written.
+     - high
+     - The plan names it as its largest risk. Each trial layout is judged at
+       global route by its overflow and the place of each overflowing edge,
+       and the fix goes at the cause that these show.
+     - trial layouts ``compact-01`` to ``compact-03``, run record
+       ``compact-plan``
+   * - 60
+     - The start utilization of 56% counts the whole core, while the rows
+       left for cells shrink to 65% of the base's (north channels 55%), so
+       the cells stand 1.57 times as dense as in the base.
+     - high
+     - The plan gives the row area and the cell density over the rows (34%
+       at the start, about 45% routed), below the placement density of
+       0.40 at the start.
+     - placement picture of ``compact-01``
+   * - 61
+     - The routing resource was scaled with the die, although M2 to M4 are
+       blocked over the unchanged macros, and the demand with the square root
+       of the area, although the height is kept.
+     - medium
+     - The estimate is redone by layer: about 7.35 million track gcells and
+       2.0 million demand, 27%.
+     - first global route of ``compact-01``
+   * - 62
+     - The north row gives its six channels one width, so the control
+       memory's and value memory 6's channels carry one pin face in the width
+       of a pair's two.
+     - medium
+     - The derivative sizes each channel by its faces, 21.06 um for a pair
+       and 10.53 um for a single memory, and sets aside only the pairs' gaps.
+     - floorplan of ``compact-01``
+   * - 63
+     - The drop estimate scaled the current density by the die, while the
+       macros' 40 mW stay and the cells' 111 mW come from 65% of the row area.
+     - medium
+     - The estimate is restated as about 2.2% and 2.5%.
+     - sign-off drop check of the derivative's record run
+   * - 64
+     - Nothing fails when the post-route repair changes more than 100 cells.
+     - medium
+     - A check counts the stage's changed cells and fails over 100, with a
+       failing case. Routed area, wire length and power are compared with the
+       final revision's in the run records, and overflow in the pending list.
+     - make eco-cell-check (case in make script-cases)
+   * - 65
+     - The plan placed the lane, term and S7 logic under the north channels,
+       which no region or guide in the flow does.
+     - low
+     - The plan states it as a risk, to be read from the trial's unit picture
+       and path classes.
+     - unit picture and class report of ``compact-01``

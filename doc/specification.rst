@@ -874,3 +874,227 @@ copied into the front parser (run ``signoff-14``, run record ``paths-03``);
 release 1.1 had the S2 to S3 outer parse at +11.1 ps and hold at +13.0 ps
 (run ``signoff-06``). No RTL change
 was needed, so ``eco/fast/`` holds no patch.
+
+Compact derivative
+------------------
+
+The compact derivative ``tdf-compact`` carries revision 3's function in the
+slot that the derivative chip gives each of its eight filters: an outline of
+about 3:2, long edge south, with at most 80% of the base outline's area
+(54,800 um2). It is a physical derivative. Its RTL, testbench, model, sign-off
+constraints by mode and budgets are revision 3's, and it is synthesized from
+revision 3's sources against the final revision's layout constraints, so its
+netlist is the synthesized revision 3 netlist. The floorplan, macro places,
+pins, rows, placement, clock tree and routing are its own. It carries spare
+cells by the plan of the final revision (see Spare cells), counted in its
+utilization and SLVT share.
+
+Outline
+~~~~~~~
+
+The derivative keeps the base's 673 rows, so the FIFO row, the north row and
+the band between them keep the heights in which the base and the final
+revision were placed and routed, and it takes all of its saving in width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - core
+     - 5,360 sites of 0.054 um by 673 rows of 0.27 um, from (2.16, 2.16)
+     - 289.44 x 181.71 um, 52,594.6 um2
+   * - die
+     - the core with the base's ring margins (2.16 and 2.165 um in x,
+       2.16 and 2.352 um in y)
+     - 293.765 x 186.222 um, 54,705.5 um2
+   * - area against the base outline (68,552.6 um2)
+     - 54,705.5 / 68,552.6
+     - 79.8%, within the 54,800 um2 of the slot
+   * - aspect
+     - 293.765 / 186.222
+     - 1.577, within 1.4 to 1.6
+   * - start utilization
+     - 21,826 um2 of macros and about 7,740 um2 of standard cells with the
+       spares (the final revision's 44.72% of the base core), over the core
+     - about 56%
+   * - rows left for standard cells, after the macros and halos
+     - measured on the floorplan database
+     - 25,259 um2, 65% of the base's 38,669 um2 (north channels 55%, the band
+       between the rows 79%)
+   * - cell density over the rows
+     - synthesized cells, spares and taps at the start; the final revision's
+       routed 11,303 um2 at the end
+     - 34% at the start (22% in the base), about 45% routed
+
+Pins
+~~~~
+
+The pins keep the base's order along each edge and its layers: the south edge
+carries ``hdr_data`` bytes 0 to 127 from the west corner, then ``hdr_desc``,
+``hdr_valid``, ``hdr_ready``, ``verdict_valid`` and ``verdict_data``, on M5
+and M7 alternately, and the west edge the AHB-Lite, clock, reset and scan pins
+on M4 and M6 from the north corner. The north and east edges carry none. The
+positions are the derivative's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Pitch
+     - Per layer
+   * - south
+     - 1,155 over 285.8 um (4 um clear at each corner)
+     - 0.248 um
+     - a pin every 0.496 um on M5 (10 tracks of 0.048 um) and on M7
+       (7.75 tracks of 0.064 um)
+   * - west
+     - 136 over 178.2 um
+     - 1.32 um
+     - as the base
+
+The 1,088 header bits span 269.4 um of the south edge, and each 256-bit group
+of ``hdr_data`` 63.4 um, against 33.25 um of FIFO memory and 20 um of channel.
+
+Macros
+~~~~~~
+
+The FIFO memories stand in a row above a 10 um band for the input register, as
+in the base, each with a 20 um channel at its west pin face and a 5 um
+keep-out along that face. In the base each memory is centered under its own
+pins. In the derivative the row of five memories and five channels fills
+266.25 um of the 289.44 um core, so the row is packed back from the east edge:
+each memory stands under its pins unless its east neighbor and their channel
+push it west. This moves the FIFO memories by 0, 0, 4.0, 14.1 and 0.4 um west
+of their pins' centers (memories 0 to 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Place (x, y), orientation
+     - Pins served (south edge)
+   * - FIFO 0 to 4
+     - (29.0, 13.0), (92.3, 13.0), (151.7, 13.0), (205.0, 13.0),
+       (258.3, 13.0), R0
+     - ``hdr_data`` 0 to 255, 256 to 511, 512 to 767, 768 to 1023,
+       ``hdr_desc``
+   * - value 0 to 6, control, term 0 and 1 (north row)
+     - y = 99.36, x = 15.2, 53.0, 70.7, 108.5, 135.8, 153.5, 191.3, 218.5,
+       236.3 and 274.1 (value 0 to 3, control, value 4 to 6, term 0 and 1),
+       MY for the west memory of each pair and R0 for the others
+     - none
+
+The north row keeps the base's order and pairing: value memories in pairs, the
+control memory alone, the remaining value memories, and the term memories as a
+pair at the east. The base gives its six channels one width, so the two
+channels of a single memory (control and value 6) carry one pin face in the
+width that a pair's channel gives two. The derivative sizes each channel by
+the faces that open into it, 10.53 um a face: 21.06 um for a pair and
+10.53 um for a single memory, against 29.70 um a channel (14.9 um a face) in
+the base. The 12 um band at the west for the AHB-Lite slave and the
+configuration engine and the 1 um gaps between back-to-back macros are kept,
+and only the four pairs' gaps are set aside. The soft blockage at each
+channel's mouth keeps its 12 um depth.
+
+Data flow
+~~~~~~~~~
+
+The input register lies in the 10 um band under the FIFO row, bit by bit
+under its pins, and writes the FIFO memories through their channels. The FIFO
+read data, the head queue and the S1 to S5 loop lie in the band between the
+FIFO row and the north row (39.6 um high, 59.8 to 99.4 um), byte *k* of every
+stage near the column of its pins, as in the base. The shifter that aligns the
+inner header to byte 0 and the key register lie at the west of this band, the
+lane and term logic under the north row's channels, and the verdict logic at
+the south-east corner under its pins.
+
+The recirculation loop (S5 back to S1, with the S1 grant from the registered
+recirculate and valid flags) spans the width of the band. Its select fans out
+over at most 289 um in the derivative against 364 um in the base, so the loop's
+wire is shorter than the base's, whose loop met its cycle with 43 ps to spare at
+the slow corner (run ``signoff-03``). The S7 path from the value memories' read
+data to the lane compare crosses from a north channel to the lane logic below
+it, as in the base, over a channel that is 12.4 um narrower.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's: followpins on M1 and M2, straps on M5 and M6 at a
+5.4 um pitch, M7 straps at 21.6 um and a mesh on M8 and M9 at 21.6 um that
+carries the supply pins. The block draws the final revision's power (151 mW at
+TT). The macros' 40 mW stay where they were, and the standard cells' 111 mW
+come from 65% of the base's row area, so their current density rises by about
+half. The final revision's drop was 1.49% and 1.67% per rail (run
+``signoff-17``), so the derivative is expected at about 2.2% and 2.5%, under
+the 3% limit, with the same strap pitches.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+The final revision's global route used 22.9% of the routing resource on M2
+to M7 (2.25 of 9.81 million track gcells, run ``signoff-17``). The resource
+does not scale with the die, since M2 to M4 are blocked over the macros, whose
+area is unchanged: it falls to about 7.35 million. The height is kept, so the
+vertical wire does not shrink, and the demand falls only to about 2.0
+million, 27% on average, and about 36% on M3 (24.8% in the final revision),
+32% on M4 and 31% on M6. The averages hide the places where the derivative
+narrows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Demand
+     - Tracks available
+     - Share
+   * - south pin face, upward
+     - 4.0 pins a micron
+     - 34 a micron on M5 and M7 after the straps (M3 not counted)
+     - 12%
+   * - a north channel, southward along its 84 um
+     - 266 signal pins a face (128 data in, 128 data out, 8 address, 2
+       enables), 532 for a pair
+     - about 1,160 on M3, M5 and M7 over a pair's 21.06 um after the straps
+       and the global route's reserve on M3 and M5
+     - about 46%, against about 28% in the base's 29.70 um channels
+   * - the band between the rows, east to west at any cut
+     - as the base, since the shifter's and the key's wires cross a cut by
+       the same number of bytes
+     - about 2,400 on M2, M4 and M6 over its 39.6 um, as the base
+     - as the base
+   * - the band between the rows, south to north, per micron
+     - a quarter more than the base (the same 1,088 bits over 80% of the
+       width)
+     - as the base
+     - about 31%, 20% and 21% on M3, M5 and M7, against 25%, 16% and 17%
+
+The north channels are the tightest place for the memories' own wires, which
+turn south at the mouth. Every earlier layout, however, kept its last overflow
+in the band where a FIFO memory and a value memory close the same column (the
+final revision's 2 gcell edges at x = 202 um, y = 74 to 79 um, run record
+``final-overflow``), and the derivative has two such columns (FIFO 2 under
+value 4 and FIFO 3 under value 6, 16.7 um each against 9.6 um in the base).
+Nothing in the outline removes that cause, so zero overflow is the plan's
+largest risk. No region or guide places the lane, term and S7 logic under the
+channels, so where the placer puts it (beside the key register at the west in
+the grade) is read from the first trial's unit picture and path classes. A trial layout judges each
+floorplan at placement and global route, with placed timing at SS, the
+overflow of the first global route, the congestion map and the layout picture.
+
+Flow
+~~~~
+
+The derivative's layout takes what the final revision and the 1.3 GHz grade
+taught: the spare clusters after global placement and scan stitching; no
+global-route reserve on M4 and M6; the scan chains stitched again by clock net
+once the clock tree is built; hold repaired on the clock tree at 6 ps and on
+global routes at 12 ps with delay cells, padding only the ends under the
+margin; and a post-route repair on the routed database at 8 ps margins, at
+most 100 cells, with the grade's margins from its correlation runs (run record
+``fast-recovery``). Hold is reported by path class at each stage, and a repair
+is aimed at the largest class. The layout constraints are the final
+revision's, with the setup of ``scan_mode`` untimed and ``scan_en`` bounded to
+the bus clock as there.
