@@ -221,6 +221,47 @@ fast-routed-checks:
 	$(MAKE) outline-dump OUTLINE_DEF=$(FAST_ROUTED_DEF) CHECKS_DIR=$(FAST_CHECKS)
 	$(MAKE) channel-check CHANNEL_CHECK_DEF=$(FAST_ROUTED_DEF)
 
+# the compact derivative, rebuilt from revision 3's netlist in its own outline to the post-route repair, then
+# signed off; its own checks and the comparison of its pin order and layers with the base follow
+COMPACT_RESULTS = build/compact/flow/results/asap7/tdf/compact_eco
+COMPACT_ROUTED_DEF = $(COMPACT_RESULTS)/6_final.def
+COMPACT_ROUTED_NETLIST = $(COMPACT_RESULTS)/6_final.v
+COMPACT_CHECKS = build/compact/checks
+
+.PHONY: compact-layout signoff-compact compact-checks compact-routed-checks compact-compare
+
+compact-layout: synth floorplan-def final-sources metal-sources synth-metal compact-eco
+
+signoff-compact: compact-layout
+	status=0; \
+	signoff run signoff/tdf-compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff-tdf-compact.log 2>&1 || status=1; \
+	tail -1 build/signoff-tdf-compact.log; \
+	$(MAKE) compact-checks || status=1; \
+	exit $$status
+
+compact-checks:
+	status=0; \
+	$(MAKE) compact-routed-checks || status=1; \
+	$(COMPACT_FLOW) eco-cell-check || status=1; \
+	$(MAKE) compact-compare || status=1; \
+	$(MAKE) spare-report SPARE_DEF=$(COMPACT_ROUTED_DEF) SPARE_NETLIST=build/metal/synth/tdf.v SPARE_DIR=$(COMPACT_CHECKS) || status=1; \
+	exit $$status
+
+compact-routed-checks:
+	$(MAKE) check-slvt SLVT_NETLIST=$(COMPACT_ROUTED_NETLIST)
+	$(MAKE) check-utilization UTILIZATION_DEF=$(COMPACT_ROUTED_DEF) UTILIZATION_LIMIT=compact UTILIZATION_NETLIST=build/metal/synth/tdf.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_ROUTED_NETLIST) SCAN_CHAINS=$(COMPACT_RESULTS)/scan_chains.txt CHECKS_DIR=$(COMPACT_CHECKS)
+	$(MAKE) reset-xcheck-netlist XCHECK_NETLIST=$(COMPACT_ROUTED_NETLIST) XCHECK_DIR=$(COMPACT_CHECKS)/xcheck
+	$(MAKE) outline-dump OUTLINE_DEF=$(COMPACT_ROUTED_DEF) CHECKS_DIR=$(COMPACT_CHECKS)
+
+# every signal pin of the routed derivative against the base floorplan: the same order along each edge and the
+# same layers, at positions of its own
+compact-compare:
+	mkdir -p $(COMPACT_CHECKS)
+	{ echo "# written by make compact-compare: scripts/dump_outline.py --compare --order $(BASE_FLOORPLAN_DEF:$(CURDIR)/%=%) $(COMPACT_ROUTED_DEF)"; \
+	  scripts/dump_outline.py --compare --order $(BASE_FLOORPLAN_DEF) $(COMPACT_ROUTED_DEF); } > $(COMPACT_CHECKS)/base_compare.txt 2>&1; \
+	status=$$?; tail -9 $(COMPACT_CHECKS)/base_compare.txt; exit $$status
+
 # die, core and every signal pin of the routed grade against the base floorplan, which fixed them
 fast-compare:
 	mkdir -p $(FAST_CHECKS)
@@ -289,6 +330,9 @@ outline-compare-case:
 	scripts/dump_outline.py --compare $(OUTLINE_DEF) $(CHECKS_DIR)/outline/moved_pin.def > $(CHECKS_DIR)/outline/moved_pin.log 2>&1; test $$? -eq 1
 	grep -q "^-pin hdr_data\[8\] M5 south" $(CHECKS_DIR)/outline/moved_pin.log
 	tail -1 $(CHECKS_DIR)/outline/moved_pin.log
+	scripts/dump_outline.py --compare --order $(OUTLINE_DEF) $(CHECKS_DIR)/outline/moved_pin.def > $(CHECKS_DIR)/outline/moved_order.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL pin order or layers differ" $(CHECKS_DIR)/outline/moved_order.log
+	scripts/dump_outline.py --compare --order $(OUTLINE_DEF) $(OUTLINE_DEF) | tail -1
 
 scan-shift:
 	mkdir -p $(CHECKS_DIR)
@@ -323,6 +367,10 @@ script-cases:
 	grep "^channel check: every channel" $(CHECKS_DIR)/scripts/channel_rows_remade.log
 	scripts/overflow_picture.py tests/cases/channel_rows_remade.def --lef $(CHANNEL_MACRO_LEF) bad=tests/cases/congestion_no_bbox.rpt -o $(CHECKS_DIR)/scripts/overflow.svg > $(CHECKS_DIR)/scripts/overflow.log 2>&1; test $$? -eq 1
 	grep "FAIL .*congestion_no_bbox.rpt: 1 violations but 0 boxes read" $(CHECKS_DIR)/scripts/overflow.log
+	$(MAKE) --no-print-directory eco-cell-check ECO_CELL_LOG=tests/cases/eco_over_limit.log > $(CHECKS_DIR)/scripts/eco_cells.log 2>&1; test $$? -ne 0
+	grep "FAIL the post-route repair changed 101 cells, over 100" $(CHECKS_DIR)/scripts/eco_cells.log
+	$(MAKE) --no-print-directory eco-cell-check ECO_CELL_LOG=tests/cases/congestion_no_bbox.rpt > $(CHECKS_DIR)/scripts/eco_cells_none.log 2>&1; test $$? -ne 0
+	grep "FAIL no count of changed cells" $(CHECKS_DIR)/scripts/eco_cells_none.log
 
 # rows and cells in the channels of the north macro row of a placed layout, and in the band below it; for
 # the grade: make channel-report CHANNEL_DEF=build/fast/flow/results/asap7/tdf/fast/3_place.def

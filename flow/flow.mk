@@ -162,6 +162,19 @@ $(ECO_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb $(TDF_ROOT)/flow/eco_rep
 $(FLOW_RESULTS)/6_final.odb: flow-inputs
 	$(ORFS) finish
 
+# the post-route repair may change at most 100 cells, counted from the stage's own line
+ECO_CELL_LOG ?= $(ECO_LOGS)/6_0_eco.log
+ECO_CELL_LIMIT = 100
+
+.PHONY: eco-cell-check
+
+eco-cell-check:
+	@line=$$(grep "^eco changed [0-9]* cells" $(ECO_CELL_LOG)) || { echo "FAIL no count of changed cells in $(ECO_CELL_LOG)"; exit 1; }; \
+	echo "$$line"; \
+	count=$$(echo "$$line" | awk '{print $$3}'); \
+	if [ "$$count" -gt $(ECO_CELL_LIMIT) ]; then echo "FAIL the post-route repair changed $$count cells, over $(ECO_CELL_LIMIT)"; exit 1; fi; \
+	echo "post-route repair: $$count cells changed, at most $(ECO_CELL_LIMIT)"
+
 eco-class-report: eco
 	$(ECO_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/report_classes.tcl RUN_LOG_NAME_STEM=6_final_classes \
 		CLASS_STAGE=6_final CLASS_PARASITICS=spef
@@ -267,6 +280,22 @@ FAST_TARGETS = floorplan place place-def global-route route final route-def rout
 
 $(addprefix fast-,$(FAST_TARGETS)): $(FAST_START_DEF)
 	$(FAST_FLOW) $(patsubst fast-%,%,$@)
+
+# the compact derivative: revision 3's netlist laid out anew in the derivative chip's slot, with an outline, pins
+# and macro places of its own
+COMPACT_DIR = $(TDF_ROOT)/build/compact
+
+COMPACT_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefile \
+	FLOW_WORK=$(COMPACT_DIR)/flow FLOW_VARIANT=compact DOC_IMAGE_STEM=tdf_compact \
+	TDF_NETLIST=$(TDF_ROOT)/build/metal/synth/tdf.v TDF_SDC=$(TDF_ROOT)/build/metal/synth/tdf.sdc
+
+COMPACT_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report \
+	views unit-image congestion-image class-report eco eco-report eco-class-report eco-views doc-images
+
+.PHONY: $(addprefix compact-,$(COMPACT_TARGETS))
+
+$(addprefix compact-,$(COMPACT_TARGETS)):
+	$(COMPACT_FLOW) $(patsubst compact-%,%,$@)
 
 # placement picture with the units marked, and the open router's congestion map of the same placement
 .PHONY: unit-image congestion-image doc-images

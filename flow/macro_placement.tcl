@@ -108,6 +108,11 @@ set fifo_master [[ord::get_db] findMaster fakeram7_64x256]
 set fifo_width [$fifo_master getWidth]
 set fifo_height [$fifo_master getHeight]
 set fifo_y [snap_y [expr {$::core_ly + $fifo_band + $::row_height - 1}] up]
+set fifo_row under_pins
+if {[info exists ::env(FIFO_ROW)]} {
+  set fifo_row $::env(FIFO_ROW)
+}
+set fifo_xs {}
 set previous_right $::core_lx
 for {set index 0} {$index < 5} {incr index} {
   set pins {}
@@ -127,7 +132,32 @@ for {set index 0} {$index < 5} {incr index} {
   if {$x + $fifo_width > $::core_ux} {
     set x [expr {[snap_x [expr {$::core_ux - $fifo_width}]] - $::site_width}]
   }
-  set previous_right [place_memory [lindex $fifo $index] $x $fifo_y R0]
+  lappend fifo_xs $x
+  set previous_right [expr {$x + $fifo_width}]
+}
+
+# in a narrow core the east memories run out of room under their pins, so the row is packed back from the east
+# edge, each memory moving west only as far as its east neighbor and channel need
+if {$fifo_row eq "packed"} {
+  set next_left [expr {$::core_ux + $fifo_channel}]
+  for {set index 4} {$index >= 0} {incr index -1} {
+    set limit [expr {$next_left - $fifo_channel - $fifo_width}]
+    set x [lindex $fifo_xs $index]
+    if {$x > $limit} {
+      set x [expr {$::core_lx + ($limit - $::core_lx) / $::site_width * $::site_width}]
+    }
+    lset fifo_xs $index $x
+    set next_left $x
+  }
+  if {[lindex $fifo_xs 0] < $::core_lx + $fifo_channel} {
+    utl::error FLW 917 "the FIFO row does not fit the core with its channels"
+  }
+} elseif {$fifo_row ne "under_pins"} {
+  utl::error FLW 916 "unknown FIFO row $fifo_row"
+}
+
+foreach name $fifo x $fifo_xs {
+  place_memory $name $x $fifo_y R0
 
   # the data pins fill every M4 track, so the pin edge keeps cells away
   create_blockage -region [list [expr {double($x - $keep_out) / $dbu}] [expr {double($fifo_y) / $dbu}] \
@@ -201,14 +231,36 @@ if {$north_row eq "centered"} {
   set macro_count [llength [concat {*}$groups]]
   set channel [expr {($::core_ux - $::core_lx - $config_band - $macro_count * ($lane_width + $::site_width) - [llength $groups] * $back_gap) / [llength $groups]}]
   set channel [expr {$channel / $::site_width * $::site_width}]
+
+  # in a narrow core each channel is as wide as the pin faces that open into it, two for a pair and one for a
+  # single macro, and only the pairs' back-to-back gaps are set aside
+  set channels {}
+  if {[info exists ::env(NORTH_CHANNELS)] && $::env(NORTH_CHANNELS) eq "by_face"} {
+    set face_count 0
+    set pair_count 0
+    foreach group $groups {
+      incr face_count [llength $group]
+      incr pair_count [expr {[llength $group] == 2}]
+    }
+    set face_width [expr {($::core_ux - $::core_lx - $config_band - $macro_count * ($lane_width + $::site_width) \
+      - $pair_count * $back_gap) / $face_count / $::site_width * $::site_width}]
+    foreach group $groups {
+      lappend channels [expr {[llength $group] * $face_width}]
+    }
+    set channel $face_width
+  } else {
+    foreach group $groups {
+      lappend channels $channel
+    }
+  }
   if {$channel < [um 10]} {
     utl::error FLW 912 "north channels of [expr {double($channel) / $dbu}] um are too narrow"
   }
-  utl::info FLW 913 "north channels [format %.2f [expr {double($channel) / $dbu}]] um"
+  utl::info FLW 913 "north channels [join [lmap width $channels {format %.2f [expr {double($width) / $dbu}]}]] um"
 
   # a pair faces its pins into one channel, a single macro faces west
   set x [expr {$::core_lx + $config_band}]
-  foreach group $groups {
+  foreach group $groups channel $channels {
     if {[llength $group] == 2} {
       set x [place_memory [lindex $group 0] [snap_x [expr {$x + $back_gap}]] $north_y MY]
     }
@@ -226,4 +278,17 @@ foreach mouth $mouths {
   lassign $mouth lx ux
   create_blockage -region [list [expr {double($lx) / $dbu}] [expr {double($north_y - $mouth_depth) / $dbu}] \
     [expr {double($ux) / $dbu}] [expr {double(min($north_y + $mouth_depth, $::core_uy)) / $dbu}]] -soft
+}
+
+# a channel's wires fan out east and west below its mouth, where the cells that the mouth keeps out would pile
+# up, so the flanks under the macros on either side hold cells at a lower density
+if {[info exists ::env(CHANNEL_FLANK_WIDTH)]} {
+  set flank [um $::env(CHANNEL_FLANK_WIDTH)]
+  foreach mouth $mouths {
+    lassign $mouth lx ux
+    foreach {flank_lx flank_ux} [list [expr {max($lx - $flank, $::core_lx)}] $lx $ux [expr {min($ux + $flank, $::core_ux)}]] {
+      create_blockage -region [list [expr {double($flank_lx) / $dbu}] [expr {double($north_y - $mouth_depth) / $dbu}] \
+        [expr {double($flank_ux) / $dbu}] [expr {double($north_y) / $dbu}]] -max_density $::env(CHANNEL_FLANK_DENSITY)
+    }
+  }
 }

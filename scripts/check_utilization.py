@@ -6,7 +6,7 @@ import re
 import sys
 
 # the base starts at 44%, which the grid of rows can only approach, and the final revision at most at 48%
-LIMITS = {"base": (43.5, 44.5), "final": (0.0, 48.0)}
+LIMITS = {"base": (43.5, 44.5), "final": (0.0, 48.0), "compact": (0.0, 60.0)}
 
 
 def fail(message):

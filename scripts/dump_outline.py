@@ -163,6 +163,43 @@ def load(path):
     return lines
 
 
+# supply pins inside the die follow the mesh of each outline, so only their names and layers are compared
+def pin_order(lines, path):
+    shapes = []
+    inside = set()
+    for line in lines[3:]:
+        fields = line.split()
+        if fields[0] != "pin" or len(fields) != (8 if fields[3:4] == ["inside"] else 10):
+            fail(f"unparsed line of {path}: {line}")
+        if fields[3] == "inside":
+            inside.add(f"{fields[1]} {fields[2]} inside")
+        else:
+            shapes.append(" ".join(fields[1:4] + fields[5:6]))
+    return shapes + sorted(inside)
+
+
+def compare_order(old, new, paths):
+    difference = list(difflib.unified_diff(pin_order(old, paths[0]), pin_order(new, paths[1]),
+                                           paths[0], paths[1], lineterm="", n=0))
+    if difference:
+        print("\n".join(difference[:60]))
+        changed = sum(1 for line in difference[2:] if line[:1] in "+-")
+        fail(f"pin order or layers differ in {changed} lines")
+    die = [float(value) for value in new[1].split()[1:]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(new[1])
+    print(new[2])
+    print(f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2, width / height {width / height:.3f}")
+    counts = {}
+    shapes = pin_order(new, paths[1])
+    for shape in shapes:
+        edge, layer = shape.split()[2], shape.split()[1]
+        counts[(edge, layer)] = counts.get((edge, layer), 0) + 1
+    for (edge, layer), count in sorted(counts.items()):
+        print(f"{edge} {layer}: {count} pins")
+    print(f"pin order and layers match: {len(shapes)} pins")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the die and core boxes and every pin of a DEF as plain text, one pin shape a line "
@@ -171,12 +208,20 @@ def main():
     parser.add_argument("inputs", nargs="+", help="a DEF to dump, or with --compare two dumps or DEFs")
     parser.add_argument("-o", "--output", help="file to write, instead of standard output")
     parser.add_argument("--compare", action="store_true", help="fail when the two inputs differ")
+    parser.add_argument("--order", action="store_true",
+                        help="with --compare, compare only each pin's layer, edge and order along the edge, "
+                        "so that an outline of its own may place the same pins")
     args = parser.parse_args()
+    if args.order and not args.compare:
+        fail("--order needs --compare")
 
     if args.compare:
         if len(args.inputs) != 2:
             fail("--compare takes two inputs")
         old, new = (load(path) for path in args.inputs)
+        if args.order:
+            compare_order(old, new, args.inputs)
+            return
         difference = list(difflib.unified_diff(old, new, args.inputs[0], args.inputs[1], lineterm="", n=0))
         if difference:
             print("\n".join(difference[:60]))
