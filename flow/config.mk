@@ -73,6 +73,11 @@ export POST_PDN_TCL = $(TDF_FLOW_DIR)/check_floorplan_stage.tcl
 
 # placement
 export PLACE_DENSITY = 0.40
+# the derivative's cells start at 34% of its rows, so at 0.40 the placer spreads them almost evenly over the
+# core; at 0.60 they stay near their nets, which took 8% off the routed wire (run compact-04)
+ifeq ($(FLOW_VARIANT),compact)
+export PLACE_DENSITY = 0.60
+endif
 export POST_GLOBAL_PLACE_TCL = $(TDF_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TDF_FLOW_DIR)/check_place_stage.tcl
 
