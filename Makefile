@@ -98,7 +98,7 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/tdf.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early -j $(SIGNOFF_CORES)
 
-# views for chip integration, of the three revisions and the 1.3 GHz grade
+# views for chip integration, of the three revisions, the 1.3 GHz grade and the compact derivative
 handoff:
 	$(MAKE) views
 	$(MAKE) final-sources synth-final
@@ -107,6 +107,7 @@ handoff:
 	$(MAKE) fast-eco-views
 	$(MAKE) metal-sources synth-metal
 	$(MAKE) metal-views
+	$(MAKE) compact-eco-views
 
 # the whole sign-off of the routed layout, rebuilt from the RTL, then the own checks on it
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def

@@ -6,7 +6,8 @@ hard macro with its own header, verdict and AHB-Lite ports, and shares only the
 clocks, resets, supplies and scan control with its neighbors. ``make handoff``
 writes the views of each revision to ``build/handoff/base``,
 ``build/handoff/final`` and ``build/handoff/final_metal`` (revision 3), and
-those of the 1.3 GHz grade to ``build/handoff/fast``.
+those of the 1.3 GHz grade to ``build/handoff/fast`` and of the compact
+derivative to ``build/handoff/compact``.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,55 @@ rebuilt, the clock insertion included. At the typical corner
 the workload run at 769 ps takes 160.2 mW, and the static drop is 1.57% on
 VDD and 1.58% on VSS (run ``signoff-06``), with the macros at the same
 estimates as above.
+
+Compact derivative
+------------------
+
+The compact derivative ``tdf-compact`` carries revision 3's function, ports,
+clocks, modes, register map, ``ID`` (revision field 3) and timing budgets in
+the derivative chip's slot. Software sees revision 3. Its outline, pin
+positions and macro places are its own, and its pin order along each edge and
+its layers are the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base and revisions
+     - Compact derivative
+   * - die
+     - (0, 0) to (368.123, 186.222) um, 68,552.6 um2
+     - (0, 0) to (293.765, 186.222) um, 54,705.5 um2, width over height 1.577
+   * - core
+     - (2.16, 2.16) to (365.958, 183.87) um
+     - (2.16, 2.16) to (291.6, 183.87) um
+   * - south edge, from the west corner, M5 and M7 alternately
+     - 1,155 pins at 0.312 um
+     - 1,155 pins at 0.248 um: ``hdr_data[0]`` at x = 3.996 um,
+       ``hdr_data[1023]`` at 257.296, ``hdr_desc`` from 257.580 to 273.168,
+       ``hdr_valid`` 273.420, ``hdr_ready`` 273.680, ``verdict_valid``
+       273.900, ``verdict_data`` from 274.192 to 289.788 um
+   * - west edge, M4 and M6 alternately
+     - 136 pins at 1.32 um
+     - 136 pins at 1.32 um, the same y positions (``core_clk`` at 3.984 um,
+       ``ahb_hsel`` at 182.220 um)
+   * - north and east edges
+     - none
+     - none
+   * - supply
+     - ``VDD`` and ``VSS`` on M9
+     - ``VDD`` and ``VSS`` on M9, the same mesh pitch
+
+``make compact-compare`` compares every signal pin's order along its edge and
+its layer with the base floorplan. Each pin keeps its position rule (4 um clear
+of each corner, an even pitch), so pin *k* of the south edge lies at
+(*k* - 1) x 0.2476 um from x = 3.996 um on its track.
+
+The derivative's layout carries 73 clusters of spare cells (1,387 cells, 2.7%
+of its synthesized cells), none used: 73 of each kind but AND2x2 (219), OR2x2
+(146) and INVx2 (146), with the flip-flops on the core clock's tree as in the
+final revision. A metal-only change of the derivative maps onto them as
+revision 3 did onto the final revision's. Its views come from the layout after
+the post-route repair, with the constraints of revision 3 (``tdf_func.sdc``,
+``tdf_shift.sdc``, ``tdf_interfaces.sdc`` and ``tdf_final_layout.sdc``).
+

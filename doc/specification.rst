@@ -1098,3 +1098,20 @@ most 100 cells, with the grade's margins from its correlation runs (run record
 is aimed at the largest class. The layout constraints are the final
 revision's, with the setup of ``scan_mode`` untimed and ``scan_en`` bounded to
 the bus clock as there.
+
+Trial layouts
+~~~~~~~~~~~~~
+
+The plan was laid out as written and changed at what its trials showed at
+global route (run record ``compact-plan``). The first global route overflowed
+on M2 in two columns on either flank of the mouth of value memories 4 and 5,
+where the cells kept out of the mouth piled up across the wires fanning out
+of it. The flanks, 8 um on each side of every north mouth, are therefore held
+at 25% cell density, and the mouths reach 16 um into the band. At the
+placement density of 0.40, barely above the cells' start density of 0.34 over
+the rows, the placer spread the cells almost evenly, and the routed wire
+(1.340 m) exceeded the final revision's (1.297 m). At 0.60 the cells stay near
+their nets: the routed wire fell to 1.237 m, the SLVT share from 27.5% to
+22.2% and the post-route repair from 96 to 50 cells, while global route kept
+4 edges of one track inside the channel of value memories 4 and 5, which
+detailed routing cleared. The derivative's layout takes all three changes.

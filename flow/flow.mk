@@ -207,8 +207,9 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tdf.spef
 	cp $(TDF_ROOT)/constraints/*.sdc $(HANDOFF)/
 
-# the same views of the post-route repair's layout
+# the same views of the post-route repair's layout, with the constraints of the level's revision
 ECO_HANDOFF = $(TDF_ROOT)/build/handoff/$(FLOW_VARIANT)
+ECO_HANDOFF_SDC ?= tdf_fast_func.sdc tdf_fast_interfaces.sdc tdf_fast_layout.sdc tdf_fast_shift.sdc
 
 .PHONY: eco-views
 
@@ -224,7 +225,7 @@ eco-views: eco
 	cp $(ECO_RESULTS)/tdf_slow.lib $(ECO_RESULTS)/tdf_fast.lib $(ECO_HANDOFF)/
 	cp $(ECO_RESULTS)/6_final.v $(ECO_HANDOFF)/tdf.v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_HANDOFF)/tdf.spef
-	cp $(TDF_ROOT)/constraints/tdf_fast_*.sdc $(ECO_HANDOFF)/
+	cp $(addprefix $(TDF_ROOT)/constraints/,$(ECO_HANDOFF_SDC)) $(ECO_HANDOFF)/
 
 # the base floorplan database, which the final revision starts from
 BASE_RESULTS = $(TDF_ROOT)/build/flow/results/asap7/tdf/base
@@ -287,6 +288,7 @@ COMPACT_DIR = $(TDF_ROOT)/build/compact
 
 COMPACT_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefile \
 	FLOW_WORK=$(COMPACT_DIR)/flow FLOW_VARIANT=compact DOC_IMAGE_STEM=tdf_compact \
+	ECO_HANDOFF_SDC='tdf_func.sdc tdf_shift.sdc tdf_interfaces.sdc tdf_final_layout.sdc' \
 	TDF_NETLIST=$(TDF_ROOT)/build/metal/synth/tdf.v TDF_SDC=$(TDF_ROOT)/build/metal/synth/tdf.sdc
 
 COMPACT_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report \
