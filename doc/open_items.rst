@@ -1,22 +1,11 @@
 Open items and limitations
 ==========================
 
-Every level of Kava-TDF has ended in SIGNOFF PASS, and every level but the
-final revision with its spare cells has a release run that passed. The items
+Every released level of Kava-TDF has ended in SIGNOFF PASS in a release run. The items
 below stay open, each with the project's pending row in ``signoff/pending`` or
 the run record under ``runs/`` that holds its figures. The pending row is the
 project's own and names no check of the sign-off command, so it does not
 enter the verdict.
-
-Release 1.3 not closed
-----------------------
-
-:Run record: ``release-1.3``
-
-The final revision with spares has its record (``signoff-17``, SIGNOFF PASS
-with 29 checks at 84c5a67), and revision 3's release run ``signoff-18``
-passed with 30 checks. The final revision's release run, ``signoff-19``, is
-not yet finished, so release 1.3 has no commit yet.
 
 Global route overflow
 ---------------------

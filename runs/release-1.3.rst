@@ -40,6 +40,12 @@ layouts (run ``layouts-03``), so their release runs ``signoff-08`` and
      - ``make signoff-revision-3 SIGNOFF_ARGS=--release``
      - SIGNOFF PASS, 30 checks, lock 2 of 2, record 22 of 22
      - 1 h 28 min, 15.0 GB
+   * - ``tdf-final``
+     - ``signoff-19``, release
+     - 5a2fb65
+     - ``make signoff-final-spares SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS, 30 checks, lock 2 of 2, record 22 of 22
+     - 1 h 48 min, 11.0 GB
 
 The runs ``signoff-17`` and ``signoff-18`` ran side by side from fresh clones
 of 84c5a67 beside the locked files, each with an empty build folder of its
@@ -132,10 +138,35 @@ Targets of this release (runs ``signoff-16`` to ``signoff-18``):
      - routing metals and vias only, met
    * - sign-off
      - SIGNOFF PASS 30
-     - SIGNOFF PASS 29 with record; release run not yet made
+     - SIGNOFF PASS 29 with record, then 30 in the release run
      - SIGNOFF PASS 29 with record, then 30 in the release run
      - record, then release
 
-Release 1.3 is not closed: ``tdf-final`` has no release run yet. Its record
-is committed (1d2a3ae), and ``make signoff-final-spares
-SIGNOFF_ARGS=--release`` at that commit is the run that closes it.
+The final revision's release run ``signoff-19`` ran from a fresh clone of
+5a2fb65, the commit that adds the compact derivative's locked limits, beside
+the whole lock (``signoff lock``: 9 of 9 locked files equal), in an empty
+build folder under ``/usr/bin/time -v``, beside the compact derivative's
+trial layouts and record run. It ended in SIGNOFF PASS with 30 checks, lock 2
+of 2 and record 22 of 22, with the figures of ``signoff-17`` to the last digit
+(setup SS +26.2 ps, hold FF +6.3 ps, 151.35 mW, 11,303.1 um2, 1.297 m), in
+1 h 48 min 33 s with a largest process of 11.0 GB::
+
+    signoff-19  PASS  lock         2 of 2 items passed, 0 s
+    signoff-19  PASS  record       22 of 22 items passed, 0 s
+    signoff-19  SIGNOFF PASS tdf-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its own checks passed: SLVT 12.2% of 84,128 cells, start utilization 44.72%,
+16 of 16 scan chains, the four-state reset, die, core and every pin equal to
+the base floorplan (1,328 lines), and the spare report (101 clusters, 1,919
+cells, 24.20 um). Revision 3's inputs are unchanged from 84c5a67, which its
+release run ``signoff-18`` built, to 5a2fb65: ``git diff --stat 84c5a67
+5a2fb65`` over ``rtl``, ``eco``, ``tb``, ``model``, ``constraints``,
+``tools``, ``flow``, ``scripts``, ``design.json``, the ``Makefile`` and the
+sign-off configurations prints nothing (the commits between change the README,
+run records and ``runs/signoff.csv``, and add the derivative's locked limits),
+so ``signoff-18`` stands.
+
+Release 1.3 is commit 5a2fb65. A hand-off marks it with ``git tag release-1.3
+5a2fb65``. The commits after it change documents, pictures and the compact
+derivative's own flow settings, targets and checks, and no input of the
+released levels (run record ``layouts-04``).

@@ -93,3 +93,4 @@ signoff-16,eb3b00e,record sign-off final with spares and revision 3,26.2,0,6.3,2
 ci-08,84c5a67,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside the flows of signoff-17 and signoff-18: .ci/run passed 25 of 25 steps in 14 min 50 s
 signoff-17,84c5a67,record sign-off final with spares,26.2,0,6.3,2,0,11303,44.72,clean make signoff-final-spares --record from a fresh clone beside the locked files with doubled time-outs beside signoff-18: SIGNOFF PASS 29 (lock 2 of 2) and 20 figures written (equal to signoff-16's 16 and the 4 audit figures); timing audit 4440 s; own checks pass (SLVT 12.2% utilization 44.72% 16 of 16 chains reset outline 1328 lines spare report 24.20 um); 1 h 25 min; largest process 10.5 GB; a first start at 01:26 stopped when the disk filled
 signoff-18,84c5a67,release sign-off revision 3,26.2,0,6.3,,0,11303,44.72,clean make signoff-revision-3 --release from a fresh clone beside the locked files with doubled time-outs beside signoff-17: SIGNOFF PASS 30 with lock 2 of 2 and record 22 of 22; timing audit 4531 s; own checks pass; spare report 32 used; mask list M2-M7 V1-V6 only routing layers differ; 1 h 28 min; largest process 15.0 GB; machine peak 42.8 GB with signoff-17 and ci-08; a first start at 01:26 stopped when the disk filled
+signoff-19,5a2fb65,release sign-off final with spares,26.2,0,6.3,2,0,11303,44.72,clean make signoff-final-spares --release from a fresh clone beside the whole lock (9 of 9 files) under /usr/bin/time -v: SIGNOFF PASS 30 with lock 2 of 2 and record 22 of 22; figures equal to signoff-17; own checks pass (SLVT 12.2% utilization 44.72% 16 of 16 chains reset outline 1328 lines spare report 24.20 um); 1 h 48 min 33 s; largest process 11.0 GB; release 1.3 is 5a2fb65
