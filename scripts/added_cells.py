@@ -54,8 +54,9 @@ ROWS = [
     ("eco_hold", "Post-route hold repair", "eco", "eco"),
     ("ties", "Tie cells", "global_place", "floorplan"),
     ("scan", "Scan output buffers", "global_place", "global_place"),
+    ("spares", "Spare cells", "global_place", "global_place"),
 ]
-OPTIONAL_ROWS = {"cts_setup_logic", "grt_setup_logic", "eco_setup_logic"}
+OPTIONAL_ROWS = {"cts_setup_logic", "grt_setup_logic", "eco_setup_logic", "spares"}
 
 
 def fail(message):
@@ -80,6 +81,8 @@ def classify(stage, name, master, kind):
     if kind in ("tap", "endcap"):
         return "taps" if stage == "global_place" else None
     if stage == "global_place":
+        if re.match(r"spare_c\d+_", name):
+            return "spares"
         if master.startswith("TIE"):
             return "ties"
         if re.fullmatch(r"(input|output)\d+", name):
@@ -323,6 +326,9 @@ def main():
         outputs = global_place.total("RSZ-0028", "output buffers")
         rows["ports"]["inserted"] = inputs + outputs
         notes["ports"].append(f"{number(inputs)} input and {number(outputs)} output buffers")
+    if rows["spares"]["at_end"]:
+        rows["spares"]["inserted"] = global_place.total("FLW-0973", "spare cells")
+        notes["spares"].append("clusters of the spare plan, ties included")
     if rows["scan"]["at_end"]:
         rows["scan"]["inserted"] = len(global_place.counts("FLW-0934"))
         notes["scan"].append("one a scan chain")
