@@ -292,12 +292,22 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefi
 	TDF_NETLIST=$(TDF_ROOT)/build/metal/synth/tdf.v TDF_SDC=$(TDF_ROOT)/build/metal/synth/tdf.sdc
 
 COMPACT_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report \
-	views unit-image congestion-image class-report eco eco-report eco-class-report eco-views doc-images
+	views unit-image congestion-image class-report eco eco-report eco-class-report eco-views doc-images eco-route-image
 
 .PHONY: $(addprefix compact-,$(COMPACT_TARGETS))
 
 $(addprefix compact-,$(COMPACT_TARGETS)):
 	$(COMPACT_FLOW) $(patsubst compact-%,%,$@)
+
+# picture of the layout after the post-route repair, for the levels that have one; it draws what is built and
+# builds nothing
+.PHONY: eco-route-image
+
+eco-route-image:
+	test -f $(ECO_RESULTS)/6_final.def
+	$(FLOW_ENV) DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/tdf_eco_route.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init $(TDF_ROOT)/flow/layout_image.tcl
+	magick $(FLOW_WORK)/tdf_eco_route.png +dither -colors 40 -strip PNG8:$(TDF_ROOT)/doc/images/$(DOC_IMAGE_STEM)_routed.png
 
 # placement picture with the units marked, and the open router's congestion map of the same placement
 .PHONY: unit-image congestion-image doc-images
