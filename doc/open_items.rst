@@ -12,10 +12,10 @@ Global route overflow
 
 :Pending row: ``flow:global_route_overflow``
 :Run records: ``route-overflow``, ``fast-plan``, ``fast-recovery``,
-   ``final-overflow``
+   ``final-overflow``, ``compact-plan``
 
-Global routing ends with overflow on the base, the final revision and the
-grade before detailed routing, which then finishes with no violation. Each edge is one track over.
+Global routing ends with overflow on the base, the final revision, the
+grade and the compact derivative before detailed routing, which then finishes with no violation. Each edge is one track over.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,11 @@ grade before detailed routing, which then finishes with no violation. Each edge 
      - three north rows and a wider keep-out at the FIFO pin faces
        (``fast-plan``), then cell padding and placement density 0.30 and 0.25
        (``fast-recovery``)
+   * - compact derivative, release 1.4
+     - 4 gcell edges after the repair at global route (``compact-04``,
+       ``signoff-20``)
+     - the plan, thinned mouth flanks and deeper mouths at density 0.40 (1
+       edge each), a density cap on the channels (25) (``compact-plan``)
 
 On the base, the value memories' read data crosses the north macros on M6 to
 the lane logic beside the key register.
@@ -46,6 +51,13 @@ cut to 10% as well. Both edges that remain lie on M2 at x = 202 um, y = 74 to
 79 um, in the band between the third FIFO memory and the value memory
 ``g_value[4]`` above it, whose places the final revision takes from the base
 floorplan.
+
+On the compact derivative the edges are vertical, inside the channel that
+carries the pin faces of value memories 4 and 5, where the placement density
+of 0.60 packs lane logic. At the plan's density of 0.40 one edge was left in
+each of three attempts, but the routed wire (1.340 m) exceeded the final
+revision's 1.297 m and the SLVT share rose to 27.5%, so the density of 0.60
+was taken, which meets both (1.237 m, 22.2%).
 
 On the grade the edges are horizontal. They lie where long nets of the outer
 parser cross x = 202 um below the middle channel, and in gcells that the
@@ -168,3 +180,31 @@ Estimated macro views
 Timing figures that cross the SRAM macros rest on their typical-only views
 with a 10% derate, and power and drop take the macros at the statement of
 work's estimates (3 mW and 2 mW each), so those figures are estimates.
+
+Compact derivative's hold margin
+--------------------------------
+
+:Run records: ``paths-05``, ``compact-plan``
+
+The compact derivative keeps +3.3 ps of hold at the fast corner at sign-off
+(``signoff-20``), on the S2 to S1 recirculation of the loop, where the flow's
+extracted timing read +8.1 ps after the post-route repair. Sign-off read the
+fast corner 4.8 ps below the flow, against the 3.1 ps that the grade's
+correlation runs measured and on which the derivative's 8 ps repair margin
+rests. Hold is met, but with less margin than the final revision (+6.3 ps) or
+the grade (+5.0 ps). A larger post-route hold margin would need its own
+correlation run and a count against the 100 cells that the repair may add (50
+were used).
+
+Compact derivative's placement against its plan
+-----------------------------------------------
+
+:Run record: ``compact-plan``
+
+The plan drew the lane, term and S7 logic under the north channels. No region
+or guide places it, and the placer put most of it at the east of the band
+between the macro rows and in the south-east corner. The S7 lane compare still
+meets setup with +34.4 ps at the flow's own reading (``paths-05``). The
+placement density of 0.60 packs lane logic into the channel of value memories
+4 and 5, where the derivative's remaining global-route overflow lies.
+

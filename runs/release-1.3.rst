@@ -167,6 +167,7 @@ run records and ``runs/signoff.csv``, and add the derivative's locked limits),
 so ``signoff-18`` stands.
 
 Release 1.3 is commit 5a2fb65. A hand-off marks it with ``git tag release-1.3
-5a2fb65``. The commits after it change documents, pictures and the compact
-derivative's own flow settings, targets and checks, and no input of the
-released levels (run record ``layouts-04``).
+5a2fb65``. The commits after it change documents, pictures, and the flow
+files only where the compact derivative reads them: the released levels'
+routed layouts rebuilt after those changes are identical byte for byte (run
+record ``layouts-04``).

@@ -21,3 +21,30 @@ The 34 M9 shapes are the supply pins ``VDD`` and ``VSS``, and the 1,291
 signal pins lie on the south and west edges. The comparison fails on a moved
 pin: ``make outline-compare-case`` moves ``hdr_data[8]`` in a copy of a
 layout and must see the comparison fail, which CI runs.
+
+Compact derivative
+------------------
+
+The compact derivative has an outline of its own, so ``make compact-compare``
+(``scripts/dump_outline.py --compare --order``) compares only each signal
+pin's edge, layer and order along the edge with the base floorplan, and each
+supply pin's name and layer. On the layout of the record run ``signoff-20``
+it printed:
+
+.. code-block:: text
+
+   die 0.000 0.000 293.765 186.222
+   core 2.160 2.160 291.600 183.870
+   die 293.765 x 186.222 um, 54705.5 um2, width / height 1.577
+   inside M9: 2 pins
+   south M5: 578 pins
+   south M7: 577 pins
+   west M4: 68 pins
+   west M6: 68 pins
+   pin order and layers match: 1293 pins
+
+Beyond the die, the core and the south pins' positions (a pitch of 0.248 um
+against 0.312 um), the derivative differs from the base in its supply pin
+shapes, 27 on M9 against 34, since its mesh spans a narrower die. The west
+pins keep their positions. ``make outline-compare-case`` also sees the order
+comparison fail on the moved pin of its bad case.

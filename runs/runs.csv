@@ -94,3 +94,11 @@ ci-08,84c5a67,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside th
 signoff-17,84c5a67,record sign-off final with spares,26.2,0,6.3,2,0,11303,44.72,clean make signoff-final-spares --record from a fresh clone beside the locked files with doubled time-outs beside signoff-18: SIGNOFF PASS 29 (lock 2 of 2) and 20 figures written (equal to signoff-16's 16 and the 4 audit figures); timing audit 4440 s; own checks pass (SLVT 12.2% utilization 44.72% 16 of 16 chains reset outline 1328 lines spare report 24.20 um); 1 h 25 min; largest process 10.5 GB; a first start at 01:26 stopped when the disk filled
 signoff-18,84c5a67,release sign-off revision 3,26.2,0,6.3,,0,11303,44.72,clean make signoff-revision-3 --release from a fresh clone beside the locked files with doubled time-outs beside signoff-17: SIGNOFF PASS 30 with lock 2 of 2 and record 22 of 22; timing audit 4531 s; own checks pass; spare report 32 used; mask list M2-M7 V1-V6 only routing layers differ; 1 h 28 min; largest process 15.0 GB; machine peak 42.8 GB with signoff-17 and ci-08; a first start at 01:26 stopped when the disk filled
 signoff-19,5a2fb65,release sign-off final with spares,26.2,0,6.3,2,0,11303,44.72,clean make signoff-final-spares --release from a fresh clone beside the whole lock (9 of 9 files) under /usr/bin/time -v: SIGNOFF PASS 30 with lock 2 of 2 and record 22 of 22; figures equal to signoff-17; own checks pass (SLVT 12.2% utilization 44.72% 16 of 16 chains reset outline 1328 lines spare report 24.20 um); 1 h 48 min 33 s; largest process 11.0 GB; release 1.3 is 5a2fb65
+compact-01,32d8140,global route compact plan,11.7,0,12.0,1,,,56.1,working tree before 49a5af6 (plan floorplan: FIFO row packed; north channels by face; density 0.40; mouths 12 um): first routes 51676 tracks over; 1 edge after repair on M2; first passes hot on the flanks of the mouth of value memories 4 and 5; M2-M7 usage 30.9% (2.27 of 7.34 million); wire 1.493 m; 73 spare clusters 1387 cells
+compact-02,32d8140,global route compact flanks,-32.3,-59.8,12.0,1,,,56.1,as compact-01 with the mouths' flanks 8 um at 25% density: 1 edge; flank columns gone; wire 1.583 m
+compact-03,49a5af6,route compact flanks and deeper mouths,47.7,0,8.1,1,0,,56.10,as compact-02 with 16 um mouths: global route +19.8/+12.0 ps 1 edge; routed wire 1.340 m 0 violations; post-route repair 96 cells 192 nets; SLVT 27.5% of 74522; 4 and 8 threads gave the same global route
+compact-04,9dc7d76,route compact density 0.60,25.6,0,8.1,4,0,,56.10,as compact-03 with placement density 0.60: global route +4.2/+7.6 ps 4 edges vertical inside the channel of value memories 4 and 5; routed wire 1.237 m 0 violations; post-route repair 50 cells 98 nets; SLVT 22.2% of 72429; taken
+compact-05,49a5af6,global route compact density 0.50,-68.0,-145.2,12.0,6,,,56.1,as compact-03 with placement density 0.50: wire 1.645 m
+compact-06,49a5af6,global route compact channel cap,1.5,0,11.8,25,,,56.1,as compact-04 with the north channels above their mouths held at 45% cell density: cells pushed into the band below; not taken and the setting removed
+signoff-20,9dc7d76,record sign-off compact derivative,29.2,0,3.3,4,0,10399,56.10,clean make signoff-compact --record from a fresh clone beside the whole lock: SIGNOFF PASS 28 and 21 figures written (7d48360); IR 2.30/2.11%; 148.2 mW; wire 1.237 m; die 54705.5 um2 aspect 1.577; own checks pass (SLVT 22.2% utilization 56.10% 16 of 16 chains reset pin order and layers 1293 pins post-route repair 50 cells spare report 73 clusters 1387 cells 2.73% 21.17 um); 1 h 30 min 33 s; largest process 8.9 GB
+layouts-04,6b94b16,released layouts after the compact changes,,,,,,,,fresh clones of 6b94b16 and 5a2fb65 at 4 threads: base fast fast_eco final and final_metal routed DEFs and netlists identical byte for byte to the clone of 5a2fb65 and to the release builds of signoff-19 and signoff-18
