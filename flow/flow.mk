@@ -80,12 +80,22 @@ place-report: place
 	$(ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	grep -q "placed report complete" $(FLOW_LOGS)/3_report.log
 
+# the check compares the layout with the settings as the flow resolves them for the variant
+FLOW_SETTINGS_FILE = $(FLOW_LOGS)/flow_settings.mk
+
 check-floorplan: $(FLOW_RESULTS)/3_place.def
-	$(FLOW_ENV) DEF_FILE=$< $(OPENROAD_EXE) -exit -no_init $(TDF_ROOT)/scripts/check_floorplan.tcl
+	mkdir -p $(FLOW_LOGS)
+	$(MAKE) -s --no-print-directory -f $(TDF_ROOT)/flow/settings.mk FLOW_VARIANT=$(FLOW_VARIANT) \
+		TDF_FLOORPLAN_DEF=$(TDF_FLOORPLAN_DEF) print-settings > $(FLOW_SETTINGS_FILE)
+	$(FLOW_ENV) DEF_FILE=$< SETTINGS_FILE=$(FLOW_SETTINGS_FILE) $(OPENROAD_EXE) -exit -no_init \
+		$(TDF_ROOT)/scripts/check_floorplan.tcl
 
 # the moved pin must be caught, and by the pin checks
 check-floorplan-case: $(FLOW_RESULTS)/3_place.def
-	$(FLOW_ENV) DEF_FILE=$< EDIT_FILE=$(TDF_ROOT)/tests/cases/floorplan_moved_pin.tcl \
+	mkdir -p $(FLOW_LOGS)
+	$(MAKE) -s --no-print-directory -f $(TDF_ROOT)/flow/settings.mk FLOW_VARIANT=$(FLOW_VARIANT) \
+		TDF_FLOORPLAN_DEF=$(TDF_FLOORPLAN_DEF) print-settings > $(FLOW_SETTINGS_FILE)
+	$(FLOW_ENV) DEF_FILE=$< SETTINGS_FILE=$(FLOW_SETTINGS_FILE) EDIT_FILE=$(TDF_ROOT)/tests/cases/floorplan_moved_pin.tcl \
 		$(OPENROAD_EXE) -exit -no_init $(TDF_ROOT)/scripts/check_floorplan.tcl \
 		> $(FLOW_LOGS)/check_floorplan_case.log 2>&1; test $$? -eq 1
 	grep -q "FAIL pin hdr_data\[8\]" $(FLOW_LOGS)/check_floorplan_case.log

@@ -30,7 +30,12 @@ proc settings {file} {
   close $stream
   return $values
 }
-set flow [settings $root/flow/config.mk]
+# the settings as make resolves them for the layout's variant; the file alone holds several variants' values
+if {![info exists ::env(SETTINGS_FILE)] || ![file exists $::env(SETTINGS_FILE)]} {
+  puts "FAIL no resolved settings of the flow (SETTINGS_FILE)"
+  exit 1
+}
+set flow [settings $::env(SETTINGS_FILE)]
 set stream [open $root/signoff/tdf.limits.toml]
 set limits [read $stream]
 close $stream
