@@ -97,5 +97,18 @@ Targets of this release (run ``signoff-20`` and its own checks):
 The derivative's hold at the fast corner (+3.3 ps) is the thinnest of the
 levels, since sign-off read it 4.8 ps below the flow (run record
 ``paths-05``). Its overflow lies inside the channel of value memories 4 and 5
-and is cleared by detailed routing with no violation. ``make handoff`` writes
-its views to ``build/handoff/compact``.
+and is cleared by detailed routing with no violation.
+
+``make handoff`` writes the derivative's views to ``build/handoff/compact``
+(``make compact-eco-views``). Run on the build of ``signoff-20``, it wrote the
+GDS, an abstract of 293.765 x 186.222 um with 1,293 pins, the slow and fast
+timing views (each corner in a session of its own), the routed netlist, its
+parasitics and revision 3's constraints. The whole ``make handoff`` of every
+level was not run in this release.
+
+A CI dry run from a fresh clone as root with an empty HOME, ``ci-09`` at
+f5deeee, failed one of 25 steps: the floorplan check read the flow's settings
+file as text and took the derivative's outline for the base's. The check now
+reads the settings as make resolves them for the layout's variant (065ea6e),
+and ``ci-10`` at 065ea6e passed 25 of 25 steps in 13 min 31 s, beside the
+release run's sign-off.

@@ -102,3 +102,5 @@ compact-05,49a5af6,global route compact density 0.50,-68.0,-145.2,12.0,6,,,56.1,
 compact-06,49a5af6,global route compact channel cap,1.5,0,11.8,25,,,56.1,as compact-04 with the north channels above their mouths held at 45% cell density: cells pushed into the band below; not taken and the setting removed
 signoff-20,9dc7d76,record sign-off compact derivative,29.2,0,3.3,4,0,10399,56.10,clean make signoff-compact --record from a fresh clone beside the whole lock: SIGNOFF PASS 28 and 21 figures written (7d48360); IR 2.30/2.11%; 148.2 mW; wire 1.237 m; die 54705.5 um2 aspect 1.577; own checks pass (SLVT 22.2% utilization 56.10% 16 of 16 chains reset pin order and layers 1293 pins post-route repair 50 cells spare report 73 clusters 1387 cells 2.73% 21.17 um); 1 h 30 min 33 s; largest process 8.9 GB
 layouts-04,6b94b16,released layouts after the compact changes,,,,,,,,fresh clones of 6b94b16 and 5a2fb65 at 4 threads: base fast fast_eco final and final_metal routed DEFs and netlists identical byte for byte to the clone of 5a2fb65 and to the release builds of signoff-19 and signoff-18
+ci-09,f5deeee,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside signoff-21: .ci/run 24 of 25 steps; the floorplan check read flow/config.mk as text and took the compact derivative's outline for the base; fixed in 065ea6e
+ci-10,065ea6e,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside signoff-21's sign-off: .ci/run passed 25 of 25 steps in 811 s
