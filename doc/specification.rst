@@ -1080,7 +1080,7 @@ value 4 and FIFO 3 under value 6, 16.7 um each against 9.6 um in the base).
 Nothing in the outline removes that cause, so zero overflow is the plan's
 largest risk. No region or guide places the lane, term and S7 logic under the
 channels, so where the placer puts it (beside the key register at the west in
-the grade) is read from the first trial's unit picture and path classes. A trial layout judges each
+the grade) is read from the first trial's unit picture. A trial layout judges each
 floorplan at placement and global route, with placed timing at SS, the
 overflow of the first global route, the congestion map and the layout picture.
 
@@ -1094,8 +1094,8 @@ once the clock tree is built; hold repaired on the clock tree at 6 ps and on
 global routes at 12 ps with delay cells, padding only the ends under the
 margin; and a post-route repair on the routed database at 8 ps margins, at
 most 100 cells, with the grade's margins from its correlation runs (run record
-``fast-recovery``). Hold is reported by path class at each stage, and a repair
-is aimed at the largest class. The layout constraints are the final
+``fast-recovery``). Hold and setup are reported by path class on the repaired
+layout (``make compact-eco-class-report``). The layout constraints are the final
 revision's, with the setup of ``scan_mode`` untimed and ``scan_en`` bounded to
 the bus clock as there.
 
