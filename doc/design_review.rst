@@ -566,4 +566,5 @@ flow settings, before its first trial layout.
      - low
      - The plan states it as a risk, to be read from the trial's unit picture
        and path classes.
-     - unit picture and class report of ``compact-01``
+     - unit picture of ``compact-01``, class report of the build of
+       ``signoff-20``
