@@ -104,3 +104,4 @@ signoff-20,9dc7d76,record sign-off compact derivative,29.2,0,3.3,4,0,10399,56.10
 layouts-04,6b94b16,released layouts after the compact changes,,,,,,,,fresh clones of 6b94b16 and 5a2fb65 at 4 threads: base fast fast_eco final and final_metal routed DEFs and netlists identical byte for byte to the clone of 5a2fb65 and to the release builds of signoff-19 and signoff-18
 ci-09,f5deeee,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside signoff-21: .ci/run 24 of 25 steps; the floorplan check read flow/config.mk as text and took the compact derivative's outline for the base; fixed in 065ea6e
 ci-10,065ea6e,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside signoff-21's sign-off: .ci/run passed 25 of 25 steps in 811 s
+signoff-21,7d48360,release sign-off compact derivative,29.2,0,3.3,4,0,10399,56.10,clean make signoff-compact --release from a fresh clone beside the whole lock under /usr/bin/time -v: SIGNOFF PASS 29 with lock 3 of 3 and record 23 of 23; figures equal to signoff-20; own checks pass; 1 h 12 min 37 s; largest process 10.5 GB; release 1.4 is 7d48360
