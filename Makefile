@@ -98,8 +98,10 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/tdf.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early -j $(SIGNOFF_CORES)
 
-# views for chip integration, of the three revisions, the 1.3 GHz grade and the compact derivative
+# views for chip integration, of the three revisions, the 1.3 GHz grade and the compact derivative, from a
+# clean checkout: the base netlist first, since the flow takes it as a file and has no rule for it
 handoff:
+	$(MAKE) synth
 	$(MAKE) views
 	$(MAKE) final-sources synth-final
 	$(MAKE) final-views
