@@ -111,6 +111,46 @@ handoff:
 	$(MAKE) metal-views
 	$(MAKE) compact-eco-views
 
+# each level's hand-off views against its routed DEF (written by make handoff): files, abstract size and pins,
+# both timing views with the fast one faster on every clock-to-output arc, netlist ports, parasitics, GDS and
+# clocks; the small cases must pass once and fail three times
+VIEWS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+VIEWS_LEVELS = base:build/flow/results/asap7/tdf/base final:build/final/flow/results/asap7/tdf/final \
+	fast:build/fast/flow/results/asap7/tdf/fast_eco final_metal:build/final/flow/results/asap7/tdf/final_metal \
+	compact:build/compact/flow/results/asap7/tdf/compact_eco
+VIEWS_DIR = build/checks/views
+VIEWS_CASE_DIR = build/checks/views_case
+
+.PHONY: views-check views-check-case
+
+views-check:
+	mkdir -p $(VIEWS_DIR)
+	status=0; \
+	for level in $(VIEWS_LEVELS); do \
+		name=$${level%%:*}; results=$${level#*:}; \
+		$(VIEWS_PYTHON) scripts/check_views.py build/handoff/$$name --def $$results/6_final.def \
+			> $(VIEWS_DIR)/$$name.log 2>&1 || status=1; \
+		grep "^FAIL" $(VIEWS_DIR)/$$name.log; tail -1 $(VIEWS_DIR)/$$name.log; \
+	done; \
+	exit $$status
+
+views-check-case:
+	$(VIEWS_PYTHON) tests/cases/views_case.py $(VIEWS_CASE_DIR)
+	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_CASE_DIR)/good --def $(VIEWS_CASE_DIR)/tdf.def \
+		> $(VIEWS_CASE_DIR)/good.log 2>&1 || { cat $(VIEWS_CASE_DIR)/good.log; exit 1; }
+	grep "^views check .*: 14 of 14 passed$$" $(VIEWS_CASE_DIR)/good.log
+	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_CASE_DIR)/slow_as_fast --def $(VIEWS_CASE_DIR)/tdf.def \
+		> $(VIEWS_CASE_DIR)/slow_as_fast.log 2>&1; test $$? -eq 1
+	grep "^FAIL nominal voltage 0.63 V slow, 0.63 V fast$$" $(VIEWS_CASE_DIR)/slow_as_fast.log
+	grep "^FAIL fast view's longest clock-to-output below the slow view's on every output; .*not faster: verdict_valid (1)$$" \
+		$(VIEWS_CASE_DIR)/slow_as_fast.log
+	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_CASE_DIR)/abstract_too_wide --def $(VIEWS_CASE_DIR)/tdf.def \
+		> $(VIEWS_CASE_DIR)/abstract_too_wide.log 2>&1; test $$? -eq 1
+	grep "^FAIL abstract size 10.540 x 5.000 um, die 10.000 x 5.000 um$$" $(VIEWS_CASE_DIR)/abstract_too_wide.log
+	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_CASE_DIR)/no_parasitics --def $(VIEWS_CASE_DIR)/tdf.def \
+		> $(VIEWS_CASE_DIR)/no_parasitics.log 2>&1; test $$? -eq 1
+	grep "^FAIL views present: .*(missing or empty: tdf.spef)$$" $(VIEWS_CASE_DIR)/no_parasitics.log
+
 # the whole sign-off of the routed layout, rebuilt from the RTL, then the own checks on it
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v

@@ -55,6 +55,7 @@ layout_lane() {
   step script-cases make script-cases
   step spare-report-case make spare-report-case
   step mask-list-case make mask-list-case
+  step views-check-case make views-check-case
   step scan-shift make scan-shift
   step scan-shift-case make scan-shift-case
   step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 6
@@ -68,7 +69,7 @@ for pid in $bench_pid $revision_pid $layout_pid; do
   wait "$pid" || lanes_ok=0
 done
 
-expected=25
+expected=26
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "ci: $passed passed, $failed failed, of $expected steps"
