@@ -32,9 +32,12 @@ derivative to ``build/handoff/compact``.
      - ``tdf.spef``
      - the routed block's extracted wires, for flat timing of the chip
    * - constraints
-     - ``tdf_func.sdc``, ``tdf_shift.sdc``, ``tdf_interfaces.sdc``,
-       ``tdf_layout.sdc``
-     - the SDC of each mode and the port budgets they share
+     - ``tdf_func.sdc``, ``tdf_shift.sdc``, ``tdf_interfaces.sdc`` and
+       ``tdf_layout.sdc`` (base); ``tdf_final_layout.sdc`` in place of the
+       last for the final revision, revision 3 and the compact derivative;
+       the ``tdf_fast_*`` files of the same four for the grade
+     - the SDC of each mode, the port budgets they share and the level's
+       layout constraints; each folder holds its own level's files only
 
 The timing views are written from constraints without the ports' driving
 cells, so that the chip's own drivers are not counted twice. Their clock to

@@ -198,6 +198,8 @@ eco-report: eco
 # hand-off views; each corner's timing view is written in a session of its own, since a session
 # with both corners loaded gives the fast view the slow clock-to-output
 HANDOFF = $(TDF_ROOT)/build/handoff/$(FLOW_VARIANT)
+# the constraints of the level: its two modes, the port budgets that they share and its layout constraints
+HANDOFF_SDC ?= tdf_func.sdc tdf_shift.sdc tdf_interfaces.sdc tdf_layout.sdc
 
 .PHONY: views
 
@@ -209,16 +211,19 @@ views: final
 	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_views.sdc
 	$(ORFS) CORNERS=slow ABSTRACT_SOURCE=7_views do-generate_abstract
 	$(ORFS) CORNERS=fast ABSTRACT_SOURCE=7_views do-generate_abstract
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/tdf.gds
 	cp $(FLOW_RESULTS)/tdf.lef $(HANDOFF)/tdf.lef
 	cp $(FLOW_RESULTS)/tdf_slow.lib $(FLOW_RESULTS)/tdf_fast.lib $(HANDOFF)/
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tdf.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tdf.spef
-	cp $(TDF_ROOT)/constraints/*.sdc $(HANDOFF)/
+	cp $(addprefix $(TDF_ROOT)/constraints/,$(HANDOFF_SDC)) $(HANDOFF)/
 
 # the same views of the post-route repair's layout, with the constraints of the level's revision
 ECO_HANDOFF = $(TDF_ROOT)/build/handoff/$(FLOW_VARIANT)
+# the constraints of the level: its two modes, the port budgets that they share and its layout constraints
+HANDOFF_SDC ?= tdf_func.sdc tdf_shift.sdc tdf_interfaces.sdc tdf_layout.sdc
 ECO_HANDOFF_SDC ?= tdf_fast_func.sdc tdf_fast_interfaces.sdc tdf_fast_layout.sdc tdf_fast_shift.sdc
 
 .PHONY: eco-views
@@ -229,6 +234,7 @@ eco-views: eco
 	grep -v "^set_driving_cell" $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/7_views.sdc
 	$(ECO_ORFS) CORNERS=slow ABSTRACT_SOURCE=7_views do-generate_abstract
 	$(ECO_ORFS) CORNERS=fast ABSTRACT_SOURCE=7_views do-generate_abstract
+	rm -rf $(ECO_HANDOFF)
 	mkdir -p $(ECO_HANDOFF)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_HANDOFF)/tdf.gds
 	cp $(ECO_RESULTS)/tdf.lef $(ECO_HANDOFF)/tdf.lef
@@ -261,7 +267,7 @@ $(FINAL_START_DEF): $(BASE_FLOORPLAN_DEF) $(TDF_ROOT)/scripts/floorplan_def.py
 FINAL_FLOW = $(MAKE) --no-print-directory -C $(TDF_ROOT) -f $(TDF_ROOT)/Makefile \
 	FLOW_WORK=$(TDF_ROOT)/build/final/flow FLOW_VARIANT=final \
 	TDF_NETLIST=$(TDF_ROOT)/build/final/synth/tdf.v TDF_SDC=$(TDF_ROOT)/build/final/synth/tdf.sdc \
-	TDF_FLOORPLAN_DEF=$(FINAL_START_DEF)
+	TDF_FLOORPLAN_DEF=$(FINAL_START_DEF) HANDOFF_SDC='tdf_func.sdc tdf_shift.sdc tdf_interfaces.sdc tdf_final_layout.sdc'
 
 FINAL_TARGETS = floorplan place place-def global-route route final route-def route-netlist route-image route-report views
 

@@ -56,6 +56,7 @@ metal-views-stage: metal-stage
 	grep -v "^set_driving_cell" $(METAL_RESULTS)/6_final.sdc > $(METAL_RESULTS)/7_views.sdc
 	$(METAL_ORFS) CORNERS=slow ABSTRACT_SOURCE=7_views do-generate_abstract
 	$(METAL_ORFS) CORNERS=fast ABSTRACT_SOURCE=7_views do-generate_abstract
+	rm -rf $(METAL_HANDOFF)
 	mkdir -p $(METAL_HANDOFF)
 	cp $(METAL_RESULTS)/6_final.gds $(METAL_HANDOFF)/tdf.gds
 	cp $(METAL_RESULTS)/tdf.lef $(METAL_HANDOFF)/tdf.lef
