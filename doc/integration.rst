@@ -7,7 +7,10 @@ clocks, resets, supplies and scan control with its neighbors. ``make handoff``
 writes the views of each revision to ``build/handoff/base``,
 ``build/handoff/final`` and ``build/handoff/final_metal`` (revision 3), and
 those of the 1.3 GHz grade to ``build/handoff/fast`` and of the compact
-derivative to ``build/handoff/compact``.
+derivative to ``build/handoff/compact``, in about 22 minutes from a clean
+checkout. ``make views-check`` then compares each folder with its level's
+routed layout: abstract size and pins, both timing views, netlist ports,
+parasitics, GDS and clocks (run record ``handoff-01``).
 
 .. list-table::
    :header-rows: 1

@@ -208,3 +208,14 @@ meets setup with +34.4 ps at the flow's own reading (``paths-05``). The
 placement density of 0.60 packs lane logic into the channel of value memories
 4 and 5, where the derivative's remaining global-route overflow lies.
 
+Checks of the hand-off views
+----------------------------
+
+:Run record: ``handoff-01``
+
+The views check compares each level's views with its routed DEF and with
+each other, and fails a fast timing view that carries the slow delays. It
+does not see whether the timing views were written from constraints without
+the ports' driving cells, which the views stage removes from a copy of the
+routed stage's constraints, and it does not compare the views' timing with a
+flat timing of the routed block.

@@ -120,7 +120,15 @@ and is cleared by detailed routing with no violation.
 GDS, an abstract of 293.765 x 186.222 um with 1,293 pins, the slow and fast
 timing views (each corner in a session of its own), the routed netlist, its
 parasitics and revision 3's constraints. The whole ``make handoff`` of every
-level was not run in this release.
+level, run afterwards from fresh clones (run record ``handoff-01``), stopped
+at its first step at 7d48360, since it did not build the base netlist that
+the flow takes as a file; with ``make synth`` first it passed, and from
+77e1bce on ``make handoff`` builds the netlist itself and passes in 22
+minutes. Its views of all five levels equal those of 7d48360 byte for byte
+(the GDS in content), pass the views check of 3171be7 (14 of 14 items each),
+and from 3b859ee each level's folder holds its own constraints only. A
+hand-off of release 1.4 therefore writes its views with ``make handoff`` at
+3b859ee or later.
 
 A CI dry run from a fresh clone as root with an empty HOME, ``ci-09`` at
 f5deeee, failed one of 25 steps: the floorplan check read the flow's settings
