@@ -359,6 +359,27 @@ check-utilization-case:
 	scripts/check_utilization.py tests/cases/utilization_over_limit.def > $(CHECKS_DIR)/utilization_case.log 2>&1; test $$? -eq 1
 	grep "FAIL utilization" $(CHECKS_DIR)/utilization_case.log
 
+# every signal pin of every SRAM macro on an M4 track of the layout's grid (design review, case 33); the case
+# moves one value memory half a pitch north and must fail
+MACRO_TRACKS_DEF ?= $(FLOW_RESULTS)/3_place.def
+MACRO_TRACK_LEFS = --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --lef $(CHANNEL_MACRO_LEF)
+
+.PHONY: macro-tracks macro-tracks-case
+
+macro-tracks:
+	mkdir -p $(CHECKS_DIR)/macro_tracks
+	scripts/check_macro_tracks.py $(MACRO_TRACKS_DEF) $(MACRO_TRACK_LEFS) > $(CHECKS_DIR)/macro_tracks/tracks.log 2>&1; \
+		status=$$?; grep "^FAIL" $(CHECKS_DIR)/macro_tracks/tracks.log; tail -1 $(CHECKS_DIR)/macro_tracks/tracks.log; exit $$status
+
+macro-tracks-case:
+	mkdir -p $(CHECKS_DIR)/macro_tracks
+	sed -f tests/cases/macro_off_track.sed $(MACRO_TRACKS_DEF) > $(CHECKS_DIR)/macro_tracks/off_track.def
+	scripts/check_macro_tracks.py $(CHECKS_DIR)/macro_tracks/off_track.def $(MACRO_TRACK_LEFS) \
+		> $(CHECKS_DIR)/macro_tracks/off_track.log 2>&1; test $$? -eq 1
+	grep "^FAIL u_lanes.g_value\[0\].u_sram.u_macro (fakeram_256x128 at [0-9.]* 99.384 FN): 267 of its M4 pins off the tracks, first .* 24 nm above a track$$" \
+		$(CHECKS_DIR)/macro_tracks/off_track.log
+	grep "^macro track check: 14 of 15 macros" $(CHECKS_DIR)/macro_tracks/off_track.log
+
 outline-dump:
 	mkdir -p $(CHECKS_DIR)/outline
 	scripts/dump_outline.py $(OUTLINE_DEF) -o $(CHECKS_DIR)/outline/$(basename $(notdir $(OUTLINE_DEF))).txt

@@ -49,6 +49,8 @@ layout_lane() {
   step placement make place place-def place-netlist
   step floorplan make check-floorplan
   step floorplan-bad-case make check-floorplan-case
+  step macro-tracks make macro-tracks
+  step macro-tracks-case make macro-tracks-case
   step utilization make check-utilization
   step utilization-case make check-utilization-case
   step outline-compare-case make outline-compare-case
@@ -69,7 +71,7 @@ for pid in $bench_pid $revision_pid $layout_pid; do
   wait "$pid" || lanes_ok=0
 done
 
-expected=26
+expected=28
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "ci: $passed passed, $failed failed, of $expected steps"
