@@ -303,8 +303,11 @@ flow settings, before its first trial layout.
      - medium
      - The grade's arrangement is a setting of the macro script, and the base
        and final revisions keep theirs, which the final revision's fixed
-       macros confirm. The track grid is held by the script's placement
-       alone; the check was not extended (listed as a weakness).
+       macros confirm. The track grid was first held by the script's
+       placement alone (listed as a weakness); ``make macro-tracks`` now
+       checks every SRAM signal pin against the layout's M4 tracks, in CI on
+       the base placement with a failing case, and passed on the routed
+       layouts of all five levels (run ``tracks-01``).
      - make signoff rebuilds base and final with the release figures; grade
        sign-off macros and drc checks
    * - 34

@@ -164,14 +164,6 @@ about -42 ps asked of it. The routed layouts meet setup at the slow corner
 with +43.2 ps on the base and +26.2 ps on the final revision with spares and
 on revision 3, at 1.2 GHz, and with +24.5 ps on the grade at 1.3 GHz.
 
-M4 track grid of the north macros
----------------------------------
-
-:Design review: case 33
-
-The macro check does not test that the north macros sit on the M4 track grid,
-which only the placement script keeps.
-
 Estimated macro views
 ---------------------
 

@@ -106,3 +106,6 @@ ci-09,f5deeee,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside si
 ci-10,065ea6e,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside signoff-21's sign-off: .ci/run passed 25 of 25 steps in 811 s
 signoff-21,7d48360,release sign-off compact derivative,29.2,0,3.3,4,0,10399,56.10,clean make signoff-compact --release from a fresh clone beside the whole lock under /usr/bin/time -v: SIGNOFF PASS 29 with lock 3 of 3 and record 23 of 23; figures equal to signoff-20; own checks pass; 1 h 12 min 37 s; largest process 10.5 GB; release 1.4 is 7d48360
 handoff-01,3b859ee,hand-off views of every level,,,,,,,,fresh clones at 8 threads: make handoff stopped at its first step at 7d48360 (no rule for the base netlist) and passed with make synth first (22 min 30 s); at 77e1bce make handoff passed in 21 min 51 s (largest process 2.6 GB); routed DEFs and netlists and all views identical byte for byte between the two, GDS contents identical (time stamps differ); views check 14 of 14 on each of the five levels at 3b859ee
+ci-11,cbdf50f,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside handoff-01's builds: .ci/run passed 25 of 25 steps in 12 min 34 s
+ci-12,3b859ee,CI dry run,,,,,,,,fresh clone as root with an empty HOME: .ci/run passed 26 of 26 steps (views check cases added) in 12 min 12 s
+tracks-01,c8ec4bf,macro track check on routed layouts,,,,,,,,make macro-tracks on the routed DEFs of handoff-01's clone of 77e1bce: base final fast_eco final_metal and compact_eco each 15 of 15 macros with all 5275 M4 signal pin shapes on tracks; the failing case (value memory 0 moved 24 nm north) fails with 267 shapes off
