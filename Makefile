@@ -256,6 +256,13 @@ signoff-fast: fast-layout
 	$(MAKE) fast-compare || status=1; \
 	exit $$status
 
+# the grade's restitched scan chains and its north row's channels, on its routed layout; CI runs these
+.PHONY: fast-chain-checks
+
+fast-chain-checks:
+	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_ROUTED_NETLIST) SCAN_CHAINS=$(FAST_RESULTS)/scan_chains.txt CHECKS_DIR=$(FAST_CHECKS)
+	$(MAKE) channel-check CHANNEL_CHECK_DEF=$(FAST_ROUTED_DEF)
+
 fast-routed-checks:
 	$(MAKE) check-slvt SLVT_NETLIST=$(FAST_ROUTED_NETLIST)
 	$(MAKE) check-utilization UTILIZATION_DEF=$(FAST_ROUTED_DEF) UTILIZATION_LIMIT=final UTILIZATION_NETLIST=build/fast/synth/tdf.v

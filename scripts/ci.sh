@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# The checks that every landing runs (make ci). Three independent lanes run side by side on the 15 cores of
+# The checks that every landing runs (make ci). Four lanes run side by side on the 15 cores of
 # the build machine: the base revision's testbench, coverage and mutants; the testbenches of the final
-# revision, the 1.3 GHz grade and revision 3; and the chain from lint through synthesis, placement and the early
-# sign-off. Within a lane the steps run in order. Every step's result is written to build/ci/results.txt,
+# revision, the 1.3 GHz grade and revision 3; the chain from lint through synthesis, placement and the early
+# sign-off; and, once the base is placed, the grade's layout with its scan chains and channels. Within a lane the steps run in order. Every step's result is written to build/ci/results.txt,
 # and make ci fails if any step failed or any lane ended without writing all of its steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -47,6 +47,7 @@ layout_lane() {
   step slvt-case make check-slvt-case
   step equivalence make equivalence
   step placement make place place-def place-netlist
+  touch build/ci/placed
   step floorplan make check-floorplan
   step floorplan-bad-case make check-floorplan-case
   step macro-tracks make macro-tracks
@@ -63,15 +64,29 @@ layout_lane() {
   step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 6
 }
 
+# the grade's layout starts from the base floorplan, so it waits for the layout lane's placement; then the scan
+# shift through its restitched chains and the check of its north row's channels
+grade_lane() {
+  local waited=0
+  while [ ! -e build/ci/placed ] && [ "$waited" -lt 2400 ]; do
+    sleep 10
+    waited=$((waited + 10))
+  done
+  step grade-layout make fast-layout
+  step grade-chains make fast-chain-checks
+}
+
+rm -f build/ci/placed
 bench_lane & bench_pid=$!
 revision_lane & revision_pid=$!
 layout_lane & layout_pid=$!
+grade_lane & grade_pid=$!
 lanes_ok=1
-for pid in $bench_pid $revision_pid $layout_pid; do
+for pid in $bench_pid $revision_pid $layout_pid $grade_pid; do
   wait "$pid" || lanes_ok=0
 done
 
-expected=28
+expected=30
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "ci: $passed passed, $failed failed, of $expected steps"
