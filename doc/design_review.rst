@@ -384,8 +384,10 @@ flow settings, before its first trial layout.
      - low
      - The stitch stops the flow on a chain that it cannot build (missing
        flop, port or output buffer, a chain of crossings only), and the
-       routed grade's own checks shift through all 16 chains. The check does
-       not run in CI (listed).
+       routed grade's own checks shift through all 16 chains. The check did
+       not run in CI at first (listed); CI now lays out the grade and shifts
+       through its 16 chains (``make fast-chain-checks``, first in CI dry run
+       ``ci-14``).
      - make fast-routed-checks, scan shift
    * - 41
      - Buffers that placement put on the old scan links are left without a

@@ -133,16 +133,16 @@ Spare clusters that fall into the narrow row pieces between the east macros'
 halos and the core's edge are split by legalization, the wider cells about
 15 um from the rest.
 
-Checks of the grade outside CI
-------------------------------
+Row check of the grade's channels
+---------------------------------
 
 :Run record: ``fast-recovery``
-:Design review: cases 40 and 42
+:Design review: case 42
 
-The grade's restitched chains are checked by the scan shift of the routed
-netlist and by the stitch itself, not in CI, which does not build the grade's
-layout. The row check leaves the channel mouths and the row's end bands
-unchecked.
+The row check leaves the channel mouths and the row's end bands unchecked.
+The grade's restitched chains (case 40) are now checked in CI, which lays out
+the grade and shifts through its routed netlist's chains (``make fast-layout
+fast-chain-checks``, first in CI dry run ``ci-14``).
 
 Random mix below line rate
 --------------------------
