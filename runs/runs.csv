@@ -111,3 +111,4 @@ ci-12,3b859ee,CI dry run,,,,,,,,fresh clone as root with an empty HOME: .ci/run 
 tracks-01,c8ec4bf,macro track check on routed layouts,,,,,,,,make macro-tracks on the routed DEFs of handoff-01's clone of 77e1bce: base final fast_eco final_metal and compact_eco each 15 of 15 macros with all 5275 M4 signal pin shapes on tracks; the failing case (value memory 0 moved 24 nm north) fails with 267 shapes off
 ci-13,fe886ca,CI dry run,,,,,,,,fresh clone as root with an empty HOME: .ci/run passed 28 of 28 steps (macro track check and its case added) in 14 min 34 s
 ci-14,b26b5c9,CI dry run,,,,,,,,fresh clone as root with an empty HOME: .ci/run passed 30 of 30 steps in 12 min 56 s; the grade's layout in CI (345 s) gave a routed DEF identical to handoff-01's; scan shift 16 of 16 chains; channel check passed
+ci-15,ef641da,CI dry run,,,,,,,,fresh clone as root with an empty HOME of the last commit before the stop: .ci/run passed 30 of 30 steps in 11 min 25 s
