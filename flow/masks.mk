@@ -14,10 +14,13 @@ MASK_LIST = $(MASK_PYTHON) scripts/mask_list.py --extra-layer 31/0=PLACEMENT_BLK
 mask-python:
 	@$(MASK_PYTHON) -c "import klayout.db" || { echo "FAIL $(MASK_PYTHON) cannot import klayout.db"; exit 1; }
 
+# the masks that revision 3's change may re-order, as its plan in the specification gives them
+MASK_PLANNED ?= M2,M3,M4,V1,V2,V3
+
 mask-list: mask-python
 	mkdir -p $(MASK_DIR)
-	$(MASK_LIST) $(FINAL_GDS) $(METAL_GDS) -o $(MASK_DIR)/mask_list.txt > $(MASK_DIR)/mask_list.log 2>&1; \
-		status=$$?; grep -h "^masks re-ordered\|^FAIL\|^PASS\|Error" $(MASK_DIR)/mask_list.log; exit $$status
+	$(MASK_LIST) --planned $(MASK_PLANNED) $(FINAL_GDS) $(METAL_GDS) -o $(MASK_DIR)/mask_list.txt > $(MASK_DIR)/mask_list.log 2>&1; \
+		status=$$?; grep -h "^masks re-ordered\|^only planned\|^FAIL\|^PASS\|Error" $(MASK_DIR)/mask_list.log; exit $$status
 
 # two small pairs made at run time: metals and vias changed alone must pass; a gate changed in a cell, or a
 # layer that the map does not name, must fail

@@ -3,21 +3,55 @@
 METAL_VARIANT = $(FLOW_VARIANT)_metal
 METAL_RESULTS = $(FLOW_WORK)/results/asap7/tdf/$(METAL_VARIANT)
 METAL_LOGS = $(FLOW_WORK)/logs/asap7/tdf/$(METAL_VARIANT)
+METAL_REPORTS = $(FLOW_WORK)/reports/asap7/tdf/$(METAL_VARIANT)
 METAL_ORFS = $(ORFS) FLOW_VARIANT=$(METAL_VARIANT)
 
 .PHONY: metal-stage metal-eco metal-route-image
 
 metal-stage: $(METAL_RESULTS)/6_final.def
 
-$(METAL_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb $(TDF_ROOT)/flow/metal_eco.tcl $(TDF_ROOT)/eco/metal/gates.txt
-	rm -rf $(METAL_RESULTS)
-	mkdir -p $(METAL_RESULTS)
+# the layers that the change may use (metals, vias, and the span that the router is given), the rest held
+METAL_METALS = M2,M3,M4
+METAL_VIAS = VIA12,VIA23,VIA34
+METAL_ROUTE_LAYERS = M2 M4
+METAL_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+METAL_WIRES = $(TDF_ROOT)/scripts/metal_wires.py --metals $(METAL_METALS) --vias $(METAL_VIAS)
+METAL_STAGE_INPUTS = $(TDF_ROOT)/flow/metal_eco.tcl $(TDF_ROOT)/flow/metal_timing.tcl $(TDF_ROOT)/flow/metal_route.tcl \
+	$(TDF_ROOT)/flow/metal_finish.tcl $(TDF_ROOT)/scripts/metal_wires.py $(METAL_DRC_SCRIPT) $(TDF_ROOT)/eco/metal/gates.txt
+
+# the stage, in steps that each leave their file: the changed connections on the routed layout (6_0_metal_patched
+# .def), the wires that reached moved pins cut (6_0_metal_cut.def), the new connections routed in a scratch session
+# on the change's layers alone (6_0_metal_routed.def), spliced into their nets (6_1_metal.def), checked against the
+# router's rules, then extracted, timed and saved (6_1_fill.odb) for the final report and the GDS
+$(METAL_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(METAL_STAGE_INPUTS)
+	rm -rf $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS)
+	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
 	for suffix in odb sdc spef; do cp $(FLOW_RESULTS)/6_final.$$suffix $(METAL_RESULTS)/6_0_routed.$$suffix || exit 1; done
 	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/*.sdc $(METAL_RESULTS)/
 	$(METAL_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal METAL_GATES=$(TDF_ROOT)/eco/metal/gates.txt
-	grep -q "metal change complete" $(METAL_LOGS)/6_0_metal.log
+	grep -q "metal netlist change complete" $(METAL_LOGS)/6_0_metal.log
 	grep "^metal " $(METAL_LOGS)/6_0_metal.log
+	$(METAL_WIRES) cut --patched $(METAL_RESULTS)/6_0_metal_patched.def --change $(METAL_RESULTS)/6_0_metal_change.txt \
+		--tech-lef $(METAL_TECH_LEF) --cut-def $(METAL_RESULTS)/6_0_metal_cut.def --tasks $(METAL_RESULTS)/6_0_metal_tasks.txt \
+		--report $(METAL_REPORTS)/6_0_metal_cut.txt
+	$(METAL_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/metal_route.tcl RUN_LOG_NAME_STEM=6_0_metal_route \
+		METAL_CUT_DEF=$(METAL_RESULTS)/6_0_metal_cut.def METAL_TASKS=$(METAL_RESULTS)/6_0_metal_tasks.txt \
+		METAL_LAYERS="$(METAL_ROUTE_LAYERS)" METAL_SEED=0 METAL_ROUTED_DEF=$(METAL_RESULTS)/6_0_metal_routed.def
+	grep -q "metal route complete" $(METAL_LOGS)/6_0_metal_route.log
+	$(METAL_WIRES) splice --cut-def $(METAL_RESULTS)/6_0_metal_cut.def --routed $(METAL_RESULTS)/6_0_metal_routed.def \
+		--start $(FLOW_RESULTS)/6_final.def --change $(METAL_RESULTS)/6_0_metal_change.txt \
+		--tasks $(METAL_RESULTS)/6_0_metal_tasks.txt --tech-lef $(METAL_TECH_LEF) --output $(METAL_RESULTS)/6_1_metal.def \
+		--report $(METAL_REPORTS)/6_0_metal_splice.txt
+	$(METAL_ORFS) run RUN_SCRIPT=$(METAL_DRC_SCRIPT) RUN_LOG_NAME_STEM=6_0_metal_drc METAL_DEF=$(METAL_RESULTS)/6_1_metal.def \
+		METAL_DRC_REPORT=$(METAL_REPORTS)/6_0_metal_drc.rpt
+	grep "^metal wiring" $(METAL_LOGS)/6_0_metal_drc.log
+	grep -q "check_drc: 0 violations" $(METAL_LOGS)/6_0_metal_drc.log || \
+		{ echo "FAIL the changed layout breaks the router's rules: $(METAL_REPORTS)/6_0_metal_drc.rpt"; exit 1; }
+	$(METAL_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/metal_finish.tcl RUN_LOG_NAME_STEM=6_0_metal_finish \
+		METAL_DEF=$(METAL_RESULTS)/6_1_metal.def
+	grep -q "metal change complete" $(METAL_LOGS)/6_0_metal_finish.log
+	grep "^metal " $(METAL_LOGS)/6_0_metal_finish.log
 	$(METAL_ORFS) do-6_report do-gds
 
 # the final revision's routed layout is built first, in its own build folder

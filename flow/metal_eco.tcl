@@ -5,36 +5,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
 }
 
-proc report_slack {label} {
-  set total_failing 0
-  foreach {corner delay} {slow max fast min} {
-    set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1 -slack_max 1e6]
-    if {[llength $paths] == 0} {
-      puts "FAIL no $delay path at $corner"
-      exit 1
-    }
-    set slack ""
-    foreach path $paths {
-      set path_slack [sta::time_sta_ui [$path slack]]
-      if {$slack eq "" || $path_slack < $slack} {
-        set slack $path_slack
-      }
-    }
-    set failing [llength [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-    puts [format "metal %s: %s %s worst %.1f ps, %d failing ends" $label $corner $delay $slack $failing]
-    incr total_failing $failing
-  }
-  return $total_failing
-}
+source [file join [file dirname [file normalize [info script]]] metal_timing.tcl]
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# cells, places and wires as routed, to prove that only wires change
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
 report_slack before
 
 # each gate kind and the spare master that serves it
@@ -150,8 +125,22 @@ foreach drive $drives {
 }
 
 # the global route is kept; only the nets that the change touches lose their wires
-global_route -start_incremental
 set touched [dict create]
+set pins_before [dict create]
+# a net's pins are taken when the change first touches it
+proc touch {net} {
+  upvar #0 touched touched pins_before pins_before
+  set name [$net getName]
+  if {[dict exists $touched $name]} {
+    return
+  }
+  dict set touched $name 1
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  }
+  dict set pins_before $name $pins
+}
 set used {}
 set gate_net [dict create]
 set gate_point [dict create]
@@ -227,7 +216,7 @@ foreach gate $gates {
   $best setDoNotTouch 0
   foreach iterm $input_iterms input $inputs {
     set tie_net [$iterm getNet]
-    dict set touched [$tie_net getName] 1
+    touch $tie_net
     $tie_net setDoNotTouch 0
     $iterm disconnect
     $tie_net setDoNotTouch 1
@@ -236,8 +225,8 @@ foreach gate $gates {
     } else {
       set net [dict get $gate_net [string range $input 5 end]]
     }
+    touch $net
     $iterm connect $net
-    dict set touched [$net getName] 1
   }
   set output_net [$output_iterm getNet]
   if {$output_net == "NULL"} {
@@ -245,7 +234,7 @@ foreach gate $gates {
     $output_iterm connect $output_net
   }
   $best setDoNotTouch 1
-  dict set touched [$output_net getName] 1
+  touch $output_net
   dict set gate_net $name $output_net
   dict set gate_point $name [center $best]
   lappend used [list [$best getName] $kind $name [center $best] [format "%.1f" [expr {$best_distance / $micron}]]]
@@ -255,38 +244,60 @@ foreach gate $gates {
 foreach drive $drives {
   lassign $drive reference output
   set iterm [pin_iterm $block $reference]
-  dict set touched [[$iterm getNet] getName] 1
+  touch [$iterm getNet]
   $iterm disconnect
   $iterm connect [dict get $gate_net [string range $output 5 end]]
 }
 
-foreach name [dict keys $touched] {
+
+# the pins of every touched net before and after the change, with their shapes, for the wire cut of
+# scripts/metal_wires.py; the wires themselves are left as routed
+set record [open $::env(RESULTS_DIR)/6_0_metal_change.txt w]
+puts $record "# written by flow/metal_eco.tcl: nets that revision 3 touches, their pins before and after the change, and\n# the shapes of those pins in DEF units"
+set shapes_written [dict create]
+proc write_pin_shapes {record iterm} {
+  upvar 1 shapes_written shapes_written
+  set inst [$iterm getInst]
+  set key "[$inst getName] [[$iterm getMTerm] getName]"
+  if {[dict exists $shapes_written $key]} {
+    return
+  }
+  dict set shapes_written $key 1
+  set transform [$inst getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [$box getBox]
+      $transform apply $rect
+      puts $record "shape $key [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+  }
+}
+dict for {name pins} $pins_before {
   set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[llength [$net getBTerms]] > 0} {
+    puts "FAIL net $name reaches a port, which the change may not touch"
+    exit 1
+  }
+  set after {}
+  foreach iterm [$net getITerms] {
+    lappend after "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    write_pin_shapes $record $iterm
+  }
+  puts $record "net $name"
+  foreach pin $pins {
+    if {[lsearch -exact $after $pin] < 0} {
+      puts $record "removed $name $pin"
+    }
+  }
+  foreach pin $after {
+    if {[lsearch -exact $pins $pin] < 0} {
+      puts $record "added $name $pin"
+    } else {
+      puts $record "kept $name $pin"
+    }
   }
 }
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
-detailed_route {*}$route_args
-global_connect
-
-# nothing but wires may differ from the routed final revision
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed_cells $name]
-      || [dict get $routed_cells $name] != [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    incr moved
-    puts "FAIL cell $name added, moved or resized"
-  }
-}
-if {$moved > 0 || [llength [$block getInsts]] != [dict size $routed_cells]} {
-  puts "FAIL the change is not metal-only"
-  exit 1
-}
-
+close $record
 # spares used and left
 set table [open $::env(REPORTS_DIR)/6_0_metal_spares.txt w]
 puts $table "# spares that revision 3 uses: instance, kind, gate, location in um, distance from the gate's pins in um, nets"
@@ -306,19 +317,9 @@ dict for {kind count} $spares_before {
   puts $table [format "%s %d of %d" $kind [llength [dict get $free $kind]] $count]
 }
 close $table
-puts "metal used [llength $used] spares for [llength $gates] gates and rerouted [dict size $touched] nets"
+puts "metal used [llength $used] spares for [llength $gates] gates and touched [dict size $touched] nets"
 
-# the whole layout is extracted again and read for each corner, since extraction in a session that had read the
-# routed parasitics timed the changed verdict paths 800 ps slower than a fresh extraction did
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
-}
-if {[report_slack changed] > 0} {
-  puts "FAIL the changed layout misses timing, which only spares and wires may mend"
-  exit 1
-}
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "metal change complete"
+# the routed layout with the changed connections and every wire as it was; scripts/metal_wires.py cuts from it
+# what reached a moved pin, and flow/metal_route.tcl routes the changed connections
+write_def $::env(RESULTS_DIR)/6_0_metal_patched.def
+puts "metal netlist change complete"

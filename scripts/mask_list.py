@@ -310,6 +310,7 @@ def main():
                         help="name a layer that the map lacks; it must not differ, like a base layer")
     parser.add_argument("--full", action="store_true", help="XOR whole layers rather than the windows around changes")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--planned", help="comma-separated masks that may differ; any other differing mask fails")
     parser.add_argument("--tile", type=float, default=20.0, help="tile size of the XOR in um")
     parser.add_argument("-o", "--output", help="report file, written besides standard output")
     args = parser.parse_args()
@@ -487,6 +488,14 @@ def compare(args, report):
     others = [f"{name} {purpose} ({label})" for name, label, kind, purpose, *_ in rows
               if kind == "metal" and purpose != "drawing"]
     report.add(f"masks re-ordered: {', '.join(masks) if masks else 'none'}")
+    if args.planned:
+        planned = set(args.planned.split(","))
+        unplanned = [name for name, label, kind, purpose, *_ in rows
+                     if kind == "metal" and purpose == "drawing" and name not in planned]
+        if unplanned:
+            report.fail(f"masks outside the planned set {args.planned} differ: {', '.join(unplanned)}")
+        else:
+            report.add(f"only planned masks differ ({args.planned})")
     if others:
         report.add(f"other routing datatypes differing: {', '.join(others)}")
 

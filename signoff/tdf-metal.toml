@@ -11,7 +11,8 @@ gds = "build/final/flow/results/asap7/tdf/final_metal/6_final.gds"
 [frozen]
 start = "build/final/flow/results/asap7/tdf/final/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "revision 3 is a metal-only change of the routed final revision: every cell, fill cell and pin stays where it was, and only spare cells are connected"
+layers = ["V0", "M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "revision 3 is a metal-only change of the routed final revision: every cell, fill cell and pin stays where it was, only spare cells are connected, and the change re-orders only the masks M2 to M4 and V1 to V3, so every other metal and via layer keeps its wires, vias and fill"
 
 [[mode]]
 name = "func"
