@@ -716,6 +716,29 @@ def splice(arguments):
 
     # each touched net is one piece of wires and pins, and every pin of the net is in it
     _, pin_shapes = read_change(arguments.change)
+
+    # the lowest metal keeps its mask: each via that the change adds down to it lands inside a pin's shape there
+    lowest = "M1"
+    landings = 0
+    for number, (name, _) in enumerate(tasks):
+        _, _, tokens = split_entry(f"metal_route_{number}", routed.entries[f"metal_route_{number}"])
+        for words in tokens:
+            element = Element(name, words, widths, vias)
+            for layer, box in element.shapes:
+                if layer != lowest:
+                    continue
+                landings += 1
+                pieces = []
+                for record in nets[name]["added"] + nets[name]["kept"] + nets[name]["removed"]:
+                    for pin_layer, pin_box in pin_shapes[record]:
+                        if pin_layer == lowest:
+                            x1, y1 = max(box[0], pin_box[0]), max(box[1], pin_box[1])
+                            x2, y2 = min(box[2], pin_box[2]), min(box[3], pin_box[3])
+                            if x1 < x2 and y1 < y2:
+                                pieces.append((x1, y1, x2, y2))
+                if not pieces or union_area(pieces) != (box[2] - box[0]) * (box[3] - box[1]):
+                    fail(f"net {name}: {element.text} puts {lowest} outside the pins of the net")
+    lines.append(f"{lowest} landings of new vias inside pins of their nets: {landings} of {landings}")
     for name in sorted(nets):
         _, _, tokens = split_entry(name, design.entries[name])
         elements = [Element(name, words, widths, vias) for words in tokens]
