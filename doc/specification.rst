@@ -697,16 +697,80 @@ starts from the final revision's routed database, maps each gate in order
 onto the nearest free spare of its kind (nearest to the mean of the places of
 the cells that it connects), moves the spare's inputs from the tie net and
 its output onto a net of its own, and moves the listed pins onto the gates'
-outputs. Only the nets that the change touches lose their wires. They are
-routed again over the kept global route, and every other wire, every cell and
-the fill stay as they were. The stage fails if a cell was added, moved or
-resized. Timing is mended only with spares and wires. Sign-off proves the
-change metal-only with its frozen check against the routed final revision
-(``base_layers``, pins, pin order and outline), and a mask list from the two
-GDS files names the layers that differ. Only routing metals and vias may
-differ. M1 counts as a routing metal, since the router draws pin access and
-via landings on it outside the cells, while the M1 inside the cells is held by
-the frozen check.
+outputs. Every cell, fill cell and pin stays where and as it is, and timing
+is mended only with spares and wires.
+
+Masks of the change
+^^^^^^^^^^^^^^^^^^^
+
+A chip team pays for each mask that a metal change re-orders, so the change
+keeps to the fewest layers that let it close, and the wiring of every other
+net, and of the touched nets wherever it is unchanged, stays on its masks.
+The plan, with the figures of the trials that fixed it (run record
+``metal-02``; the trials ran before this plan was written):
+
+* Distances. The spares that the stage takes lie 4.5 to 34.7 um from the pins
+  that their gates join (``metal-01``, the same spares today). Each
+  connection's span is at most 51 x 61 um (the flag gates, which reach 9 and
+  10 pins); the verdict bits' spans are 3 x 3 um to 35 x 40 um.
+* Where the touched nets run today. The 77 touched nets hold 122.6 um of
+  wire on M2, 107.8 on M3, 83.2 on M4, 620.3 on M5 and 72.7 on M6. The verdict
+  bits' data nets come down from M5 and M4 to their flops' D pins, by the east
+  FIFO memories and along the south row, most of them through a V3 via onto a
+  short M3 stub above the pin.
+* Free tracks. In the span of each connection, other nets' wires take at most
+  13% of M2's track length, 41% of M3's and 43% of M4's (the register index
+  nets in the core), and under 10% in most spans, where the FIFO memories'
+  blockages rather than wires close the tracks.
+* Layers. M2 and M3 with V1 and V2 (four masks) were planned first. On them
+  alone verdict bit 24 does not close: its flop's D pin, on the south row at
+  (348.2, 5.5) um, has its M3 tracks to the north closed by a supply via
+  stack at y = 5.67 um and by the V3 landing of its old net, which is held;
+  its old wire reached it from M4. Three trials on M2 and M3 (a tap on one
+  kept wire; each wired piece whole as the terminal; the cut run to the held
+  vias, with the pieces taken one layer at a time) all left the same three
+  end-of-line violations on M2 between the new net and the scan enable
+  net21484 there, 26 nm where 31 are needed, and two of them a spacing or
+  least-area fault beside it. With M4 and V3 as well, the route closes with no
+  violation. The change therefore uses M2 to M4 and V1 to V3, six masks, as
+  the fallback of the plan allows where the verdict bits cannot close on two
+  metals; the target of four masks is missed, and listed.
+* Held layers. V0, M1 and M5 to M9 with V4 to V9 and the pad layer keep
+  every wire, via and fill; sign-off's frozen check names them under
+  ``layers``. M1 keeps its mask although the change adds and takes V1 vias on
+  cell pins, since each such via's M1 landing lies inside the M1 of its pin.
+* Timing. The verdict bits' paths had 20.9 ps of flow slack before the change
+  (``metal-01``). M2 and M3 have 46 and 36 ohm/um in the platform's wire
+  values against 20 on M4, so that a 35 um connection out and back on M2 and
+  M3 alone adds some 5 to 10 ps of wire delay to its gate's; with M4 open the
+  flow's worst paths after the change are those before it (``metal-02``).
+
+How the stage keeps wires: for a pin that leaves a net (a flop's D input
+moved to its gate's output, or a spare's input taken from its tie net), only
+the wire that reached that pin is cut, on the change's layers: from the pin,
+each wire or via of M2 to M4 and V1 to V3 is taken away while one of its ends
+then meets nothing else, up to a joint with the rest of the net or a via that
+is held; a patch goes once nothing that it touches is left. Where the cut
+leaves a landing under its layer's least area, a patch lengthens it into the
+room that the cut freed; a held via left bare is a place that the new route
+must reach. Every other wire of a touched net stays. The new connections
+are then routed in a scratch session read from the cut layout: every net's
+wires are held there as fixed wires, so that the router can move none of
+them; each connection is a net of its own, which takes the pins without
+wires and, for each wired piece of the touched net, the part of that piece on
+one of the change's layers nearest to what it joins as a fixed terminal. The
+router is given M2 to M4 alone. The routes are then spliced into their nets
+in the cut layout, and the stage fails if a new wire lies outside the change's
+layers, if a touched net is not one piece with all its pins, if any other net
+or any section of the layout differs from the routed final revision, if a new
+via's M1 landing leaves its pin, or if the router's rule check finds a
+violation in the changed layout. The stage then extracts the layout afresh and
+times it at each corner.
+
+Sign-off proves the change metal-only with its frozen check against the
+routed final revision: ``base_layers``, pins, pin order and outline, and the
+held layers. The mask list from the two GDS files names the masks that differ
+and fails if one outside M2 to M4 and V1 to V3 does.
 
 The synthesized revision 3 netlist is the reference of sign-off's equivalence
 check, which proves the changed layout register by register.

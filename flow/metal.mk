@@ -60,6 +60,7 @@ metal-eco: $(FINAL_START_DEF)
 
 # revision 3's own checks, and its outline and pins against the base floorplan
 METAL_DIR = build/final/flow/results/asap7/tdf/final_metal
+METAL_REPORT_DIR = build/final/flow/reports/asap7/tdf/final_metal
 METAL_ROUTED_DEF = $(METAL_DIR)/6_final.def
 METAL_ROUTED_NETLIST = $(METAL_DIR)/6_final.v
 METAL_CHECKS = build/metal/checks
@@ -106,6 +107,11 @@ metal-views: $(FINAL_START_DEF)
 # pictures of the final revision's spare cells and of revision 3's new nets and used spares, with the palette of
 # the other pictures
 SPARE_IMAGES = build/final/images
+METAL_PICTURE = scripts/metal_picture.py --metals $(METAL_METALS) --vias $(METAL_VIAS) --metal-def $(METAL_DIR)/6_1_metal.def \
+	--routed $(METAL_DIR)/6_0_metal_routed.def --cut-report $(METAL_REPORT_DIR)/6_0_metal_cut.txt \
+	--spares $(METAL_REPORT_DIR)/6_0_metal_spares.txt --tech-lef $(METAL_TECH_LEF) \
+	--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	--output doc/images/tdf_metal_layers.png
 
 .PHONY: spare-images
 
@@ -116,6 +122,7 @@ spare-images:
 	$(FLOW_ENV) DEF_FILE=$(METAL_ROUTED_DEF) IMAGE_FILE=$(SPARE_IMAGES)/tdf_metal_change.png IMAGE_CHANGE=1 \
 		CORNER_IMAGE_FILE=$(SPARE_IMAGES)/tdf_metal_change_corner.png \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/spares_image.tcl
+	$(METAL_PICTURE)
 	for image in final_spares metal_change metal_change_corner; do \
 		magick $(SPARE_IMAGES)/tdf_$$image.png +dither -colors 40 -strip PNG8:doc/images/tdf_$$image.png || exit 1; \
 	done

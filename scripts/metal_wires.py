@@ -801,6 +801,76 @@ def splice(arguments):
           f"{len(nets)} nets touched, every other net as routed")
 
 
+# ---------------------------------------------------------------------------------------------------------------
+# plan
+
+
+def plan(arguments):
+    """For the change's plan: the layers on which the touched nets are wired in the routed layout, and for each
+    connection to be made, its span and how much of each layer's length in that span other nets' wires take."""
+    design = Def(arguments.patched)
+    widths, vias = read_tech(arguments.tech_lef, design.dbu)
+    nets, pin_shapes = read_change(arguments.change)
+    tasks = read_tasks(arguments.tasks)
+    layers = arguments.layers.split(",")
+    by_layer = defaultdict(int)
+    for name in nets:
+        _, _, tokens = split_entry(name, design.entries[name])
+        for words in tokens:
+            element = Element(name, words, widths, vias)
+            if element.kind == "segment":
+                by_layer[element.layer] += element.length
+    lines = ["# written by scripts/metal_wires.py plan",
+             "touched nets' wire today by layer, um: " + ", ".join(
+                 f"{layer} {length / design.dbu:.1f}" for layer, length in sorted(by_layer.items()))]
+    spans = []
+    for name, items in tasks:
+        points = []
+        for words in items:
+            if words[0] == "pin":
+                points += [box for _, box in pin_shapes[(words[1], words[2])]]
+            elif words[0] == "box":
+                points.append(tuple(int(value) for value in words[2:6]))
+        x1 = min(box[0] for box in points)
+        y1 = min(box[1] for box in points)
+        x2 = max(box[2] for box in points)
+        y2 = max(box[3] for box in points)
+        spans.append((name, (x1, y1, x2, y2)))
+    # other nets' wire length inside each span, by layer
+    taken = {name: defaultdict(int) for name, _ in spans}
+    for net in design.names:
+        if net in nets:
+            continue
+        entry = " ".join(design.entries[net])
+        if "ROUTED" not in entry or "TAPER" in entry or "NONDEFAULTRULE" in entry:
+            continue
+        _, _, tokens = split_entry(net, design.entries[net])
+        for words in tokens:
+            if len(words) != 9 or words[5] != "(":
+                continue
+            element = Element(net, words, widths, vias)
+            if element.layer not in layers:
+                continue
+            ex1, ey1, ex2, ey2 = element.span
+            for name, (x1, y1, x2, y2) in spans:
+                if ex2 < x1 or ex1 > x2 or ey2 < y1 or ey1 > y2:
+                    continue
+                taken[name][element.layer] += min(ex2, x2) - max(ex1, x1) + min(ey2, y2) - max(ey1, y1)
+    pitches = {"M2": 36, "M3": 36, "M4": 48, "M5": 48}
+    lines.append("net, span in um (width x height), share of each layer's track length in the span taken by other nets")
+    for name, (x1, y1, x2, y2) in spans:
+        shares = []
+        for layer in layers:
+            horizontal = layer not in VERTICAL
+            tracks = max(1, ((y2 - y1) if horizontal else (x2 - x1)) // pitches.get(layer, 36) + 1)
+            length = max(1, (x2 - x1) if horizontal else (y2 - y1)) * tracks
+            shares.append(f"{layer} {100 * taken[name][layer] / length:.0f}%")
+        lines.append(f"{name}: {(x2 - x1) / design.dbu:.1f} x {(y2 - y1) / design.dbu:.1f}, " + ", ".join(shares))
+    with open(arguments.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(lines[1])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--metals", default="M2,M3", help="metals that the change may use, in order")
@@ -813,6 +883,13 @@ def main():
     parse_cut.add_argument("--cut-def", required=True)
     parse_cut.add_argument("--tasks", required=True)
     parse_cut.add_argument("--report", required=True)
+    parse_plan = commands.add_parser("plan")
+    parse_plan.add_argument("--patched", required=True)
+    parse_plan.add_argument("--change", required=True)
+    parse_plan.add_argument("--tasks", required=True)
+    parse_plan.add_argument("--tech-lef", required=True)
+    parse_plan.add_argument("--layers", default="M2,M3,M4")
+    parse_plan.add_argument("--report", required=True)
     parse_splice = commands.add_parser("splice")
     parse_splice.add_argument("--cut-def", required=True)
     parse_splice.add_argument("--routed", required=True)
@@ -827,6 +904,8 @@ def main():
     CHANGE_VIAS[:] = arguments.vias.split(",")
     if arguments.command == "cut":
         cut(arguments)
+    elif arguments.command == "plan":
+        plan(arguments)
     else:
         splice(arguments)
 
