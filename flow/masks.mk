@@ -22,8 +22,8 @@ mask-list: mask-python
 	$(MASK_LIST) --planned $(MASK_PLANNED) $(FINAL_GDS) $(METAL_GDS) -o $(MASK_DIR)/mask_list.txt > $(MASK_DIR)/mask_list.log 2>&1; \
 		status=$$?; grep -h "^masks re-ordered\|^only planned\|^FAIL\|^PASS\|Error" $(MASK_DIR)/mask_list.log; exit $$status
 
-# two small pairs made at run time: metals and vias changed alone must pass; a gate changed in a cell, or a
-# layer that the map does not name, must fail
+# two small pairs made at run time: metals and vias changed alone must pass; a gate changed in a cell, a layer
+# that the map does not name, or a mask outside the planned set must fail
 mask-list-case: mask-python
 	rm -rf $(MASK_CASE_DIR)
 	$(MASK_PYTHON) tests/cases/mask_list_case.py $(MASK_CASE_DIR)
@@ -32,6 +32,9 @@ mask-list-case: mask-python
 	grep "^masks re-ordered: M1 (19/0), M2 (20/0), V1 (21/0), V2 (25/0), M3 (30/0)$$" $(MASK_CASE_DIR)/good.log
 	grep "^other routing datatypes differing: M2 label (20/2)$$" $(MASK_CASE_DIR)/good.log
 	grep "^PASS mask list" $(MASK_CASE_DIR)/good.log
+	$(MASK_LIST) --planned M2,V1,V2,M3 $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/good.gds > $(MASK_CASE_DIR)/unplanned.log 2>&1; \
+		test $$? -eq 1
+	grep "^FAIL masks outside the planned set M2,V1,V2,M3 differ: M1$$" $(MASK_CASE_DIR)/unplanned.log
 	$(MASK_LIST) $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/bad.gds > $(MASK_CASE_DIR)/bad.log 2>&1; test $$? -eq 1
 	grep "^FAIL base layer Gate 7/0 (drawing) differs: XOR polygons 4, area 0.004320 um2" $(MASK_CASE_DIR)/bad.log
 	$(MASK_LIST) $(MASK_CASE_DIR)/final.gds $(MASK_CASE_DIR)/unknown.gds > $(MASK_CASE_DIR)/unknown.log 2>&1; \

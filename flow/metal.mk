@@ -126,3 +126,34 @@ spare-images:
 	for image in final_spares metal_change metal_change_corner; do \
 		magick $(SPARE_IMAGES)/tdf_$$image.png +dither -colors 40 -strip PNG8:doc/images/tdf_$$image.png || exit 1; \
 	done
+
+# the wire cut and splice on small layouts: a moved pin's wire is cut whole where nothing is left at its ends, a
+# good route passes, and a route on a held layer or one that leaves a net open must fail
+METAL_WIRES_CASE_DIR = build/checks/metal_wires_case
+METAL_CASE_WIRES = scripts/metal_wires.py --metals $(METAL_METALS) --vias $(METAL_VIAS)
+
+.PHONY: metal-wires-case
+
+metal-wires-case:
+	rm -rf $(METAL_WIRES_CASE_DIR)
+	tests/cases/metal_wires_case.py $(METAL_WIRES_CASE_DIR)
+	$(METAL_CASE_WIRES) cut --patched $(METAL_WIRES_CASE_DIR)/patched.def --change $(METAL_WIRES_CASE_DIR)/change.txt \
+		--tech-lef $(METAL_TECH_LEF) --cut-def $(METAL_WIRES_CASE_DIR)/cut.def --tasks $(METAL_WIRES_CASE_DIR)/tasks.txt \
+		--report $(METAL_WIRES_CASE_DIR)/cut.txt
+	grep -x "cut a M2 ( 1000 1000 ) ( 3000 \* )" $(METAL_WIRES_CASE_DIR)/cut.txt
+	grep -x "net a task: 2 pieces, 2 lone pins, 0 taps" $(METAL_WIRES_CASE_DIR)/cut.txt
+	grep -x "cut on V1: 2 wires and vias, 0.000 um" $(METAL_WIRES_CASE_DIR)/cut.txt
+	for routed in good high open; do \
+		$(METAL_CASE_WIRES) splice --cut-def $(METAL_WIRES_CASE_DIR)/cut.def --routed $(METAL_WIRES_CASE_DIR)/routed_$$routed.def \
+			--start $(METAL_WIRES_CASE_DIR)/start.def --change $(METAL_WIRES_CASE_DIR)/change.txt \
+			--tasks $(METAL_WIRES_CASE_DIR)/tasks.txt --tech-lef $(METAL_TECH_LEF) \
+			--output $(METAL_WIRES_CASE_DIR)/metal_$$routed.def --report $(METAL_WIRES_CASE_DIR)/splice_$$routed.txt \
+			> $(METAL_WIRES_CASE_DIR)/splice_$$routed.log 2>&1; echo $$? > $(METAL_WIRES_CASE_DIR)/splice_$$routed.status; \
+	done
+	test "$$(cat $(METAL_WIRES_CASE_DIR)/splice_good.status)" = 0
+	grep -x "M1 landings of new vias inside pins of their nets: 4 of 4" $(METAL_WIRES_CASE_DIR)/splice_good.txt
+	test "$$(cat $(METAL_WIRES_CASE_DIR)/splice_high.status)" = 1
+	grep -x "FAIL net b: the route drew M5 ( 3000 4000 ) ( \* 5000 ), outside the change's layers" \
+		$(METAL_WIRES_CASE_DIR)/splice_high.log
+	test "$$(cat $(METAL_WIRES_CASE_DIR)/splice_open.status)" = 1
+	grep -x "FAIL net a is open: its pins lie in 2 pieces" $(METAL_WIRES_CASE_DIR)/splice_open.log

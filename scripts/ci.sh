@@ -58,6 +58,7 @@ layout_lane() {
   step script-cases make script-cases
   step spare-report-case make spare-report-case
   step mask-list-case make mask-list-case
+  step metal-wires-case make metal-wires-case
   step views-check-case make views-check-case
   step scan-shift make scan-shift
   step scan-shift-case make scan-shift-case
