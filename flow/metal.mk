@@ -49,7 +49,7 @@ $(METAL_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_fina
 	grep -q "check_drc: 0 violations" $(METAL_LOGS)/6_0_metal_drc.log || \
 		{ echo "FAIL the changed layout breaks the router's rules: $(METAL_REPORTS)/6_0_metal_drc.rpt"; exit 1; }
 	$(METAL_ORFS) run RUN_SCRIPT=$(TDF_ROOT)/flow/metal_finish.tcl RUN_LOG_NAME_STEM=6_0_metal_finish \
-		METAL_DEF=$(METAL_RESULTS)/6_1_metal.def
+		METAL_DEF=$(METAL_RESULTS)/6_1_metal.def METAL_GATES=$(TDF_ROOT)/eco/metal/gates.txt
 	grep -q "metal change complete" $(METAL_LOGS)/6_0_metal_finish.log
 	grep "^metal " $(METAL_LOGS)/6_0_metal_finish.log
 	$(METAL_ORFS) do-6_report do-gds

@@ -1,8 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
+
+# timed on a fresh extraction, as the changed layout will be
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_metal_before.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_metal_before.spef
 }
 
 source [file join [file dirname [file normalize [info script]]] metal_timing.tcl]
@@ -11,6 +15,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 report_slack before
+report_moved_ends before
 
 # each gate kind and the spare master that serves it
 set kinds {nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 inv INVx2 buf BUFx4 delay HB1xp67 aoi21 AOI21x1

@@ -30,6 +30,7 @@ write_spef $::env(RESULTS_DIR)/6_1_fill.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
 }
+report_moved_ends changed
 if {[report_slack changed] > 0} {
   puts "FAIL the changed layout misses timing, which only spares and wires may mend"
   exit 1

@@ -522,7 +522,7 @@ def cut(arguments):
         dangling = [piece for piece in pieces if not piece["pins"]]
         pieces = [piece for piece in pieces if piece["pins"]]
         for piece in dangling:
-            report.append(f"dangling {name} {len(piece['wires'])} wires left on the net without a pin")
+            fail(f"net {name}: the cut leaves {len(piece['wires'])} wires on the net that reach no pin")
         if len(pieces) <= 1:
             if bare_landings:
                 fail(f"net {name}: the cut leaves a held via's landing bare, and no new route reaches it")
@@ -672,6 +672,89 @@ def join_entry_unrouted(name, pins, properties):
 # splice
 
 
+def join_at_points(name, kept, new, widths, vias):
+    """The net's wires with each wire split where the other side's wire or via ends inside its span, so that the
+    new route and the kept wires meet at points, as extraction reads a net; the shapes stay the same."""
+    def points(elements):
+        found = set()
+        for element in elements:
+            if element.kind != "rect":
+                found.update(element.nodes)
+        return found
+
+    def split(elements, others):
+        result = []
+        count = 0
+        for element in elements:
+            if element.kind != "segment":
+                result.append(element.tokens)
+                continue
+            x1, y1, x2, y2 = element.span
+            cuts = sorted({point for layer, point in others if layer == element.layer
+                           and x1 <= point[0] <= x2 and y1 <= point[1] <= y2
+                           and point not in ((x1, y1), (x2, y2))})
+            if not cuts:
+                result.append(element.tokens)
+                continue
+            count += 1
+            ends = [(x1, y1)] + cuts + [(x2, y2)]
+            for start, end in zip(ends, ends[1:]):
+                result.append([element.layer, "(", str(start[0]), str(start[1]), ")",
+                               "(", str(end[0]), str(end[1]), ")"])
+        return result, count
+
+    kept_tokens, kept_splits = split(kept, points(new))
+    new_tokens, new_splits = split(new, points(kept))
+
+    # a new wire or via that lies on a kept one of the same layer is left out or shortened to the part beyond it,
+    # since two paths over the same metal make a loop that extraction cannot order
+    kept_elements = [Element(name, words, widths, vias) for words in kept_tokens]
+    kept_vias = {(element.via, element.nodes[0][1]) for element in kept_elements if element.kind == "via"}
+    result = []
+    for words in new_tokens:
+        element = Element(name, words, widths, vias)
+        if element.kind == "via":
+            if (element.via, element.nodes[0][1]) not in kept_vias:
+                result.append(words)
+            continue
+        if element.kind != "segment":
+            result.append(words)
+            continue
+        x1, y1, x2, y2 = element.span
+        horizontal = y1 == y2
+        low, high = (x1, x2) if horizontal else (y1, y2)
+        covered = []
+        for other in kept_elements:
+            if other.kind != "segment" or other.layer != element.layer:
+                continue
+            ox1, oy1, ox2, oy2 = other.span
+            if horizontal and oy1 == oy2 == y1:
+                covered.append((ox1, ox2))
+            elif not horizontal and ox1 == ox2 == x1:
+                covered.append((oy1, oy2))
+        pieces = [(low, high)]
+        for start, end in covered:
+            next_pieces = []
+            for a, b in pieces:
+                if end <= a or start >= b:
+                    next_pieces.append((a, b))
+                    continue
+                if a < start:
+                    next_pieces.append((a, start))
+                if end < b:
+                    next_pieces.append((end, b))
+            pieces = next_pieces
+        if pieces == [(low, high)]:
+            result.append(words)
+            continue
+        for a, b in pieces:
+            if horizontal:
+                result.append([element.layer, "(", str(a), str(y1), ")", "(", str(b), str(y1), ")"])
+            else:
+                result.append([element.layer, "(", str(x1), str(a), ")", "(", str(x1), str(b), ")"])
+    return kept_tokens + result, kept_splits + new_splits
+
+
 def read_tasks(path):
     tasks = []
     with open(path) as stream:
@@ -711,7 +794,11 @@ def splice(arguments):
             added_by_layer[element.layer_name()][0] += 1
             added_by_layer[element.layer_name()][1] += element.length
         pins, properties, old = split_entry(name, design.entries[name])
-        design.entries[name] = join_entry(name, pins, properties, old + [element.tokens for element in new])
+        kept = [Element(name, words, widths, vias) for words in old]
+        joined, splits = join_at_points(name, kept, new, widths, vias)
+        design.entries[name] = join_entry(name, pins, properties, joined)
+        if splits:
+            lines.append(f"net {name}: {splits} wires split where the new route meets them inside their span")
         lines.append(f"net {name}: {len(new)} wires and vias added")
 
     # each touched net is one piece of wires and pins, and every pin of the net is in it
@@ -729,7 +816,7 @@ def splice(arguments):
                     continue
                 landings += 1
                 pieces = []
-                for record in nets[name]["added"] + nets[name]["kept"] + nets[name]["removed"]:
+                for record in nets[name]["added"] + nets[name]["kept"]:
                     for pin_layer, pin_box in pin_shapes[record]:
                         if pin_layer == lowest:
                             x1, y1 = max(box[0], pin_box[0]), max(box[1], pin_box[1])
@@ -763,7 +850,7 @@ def splice(arguments):
             fail(f"net {name} is open: its pins lie in {len(pieces)} pieces")
         loose = {find(a) for a in range(len(elements))} - pieces
         if loose:
-            lines.append(f"net {name}: {len(loose)} pieces of wire reach no pin")
+            fail(f"net {name}: {len(loose)} pieces of wire reach no pin")
         for other, record in nets.items():
             if other == name:
                 continue
