@@ -707,7 +707,7 @@ A chip team pays for each mask that a metal change re-orders, so the change
 keeps to the fewest layers that let it close, and the wiring of every other
 net, and of the touched nets wherever it is unchanged, stays on its masks.
 The plan, with the figures of the trials that fixed it (run record
-``metal-02``; the trials ran before this plan was written):
+``metal-02``; the trials ran before this plan was written, so the plan did not precede them):
 
 * Distances. The spares that the stage takes lie 4.5 to 34.7 um from the pins
   that their gates join (``metal-01``, the same spares today). Each
@@ -718,10 +718,11 @@ The plan, with the figures of the trials that fixed it (run record
   bits' data nets come down from M5 and M4 to their flops' D pins, by the east
   FIFO memories and along the south row, most of them through a V3 via onto a
   short M3 stub above the pin.
-* Free tracks. In the span of each connection, other nets' wires take at most
-  13% of M2's track length, 41% of M3's and 43% of M4's (the register index
-  nets in the core), and under 10% in most spans, where the FIFO memories'
-  blockages rather than wires close the tracks.
+* Free tracks. In the span of each connection, other nets' signal wires take
+  at most 13% of M2's track length, 41% of M3's and 43% of M4's (the register
+  index nets in the core), and under 10% in most spans. The figures leave out
+  the supply rails and via stacks, vias, patches and pins, and the FIFO
+  memories' blockages, which close more tracks than the wires do.
 * Layers. M2 and M3 with V1 and V2 (four masks) were planned first. On them
   alone verdict bit 24 does not close: its flop's D pin, on the south row at
   (348.2, 5.5) um, has its M3 tracks to the north closed by a supply via
@@ -739,11 +740,17 @@ The plan, with the figures of the trials that fixed it (run record
   every wire, via and fill; sign-off's frozen check names them under
   ``layers``. M1 keeps its mask although the change adds and takes V1 vias on
   cell pins, since each such via's M1 landing lies inside the M1 of its pin.
+  The frozen check counts such a via as a change of M1, so that item stays
+  pending, and the mask list and the stage's check of each new via's landing
+  stand in for it.
 * Timing. The verdict bits' paths had 20.9 ps of flow slack before the change
-  (``metal-01``). M2 and M3 have 46 and 36 ohm/um in the platform's wire
-  values against 20 on M4, so that a 35 um connection out and back on M2 and
-  M3 alone adds some 5 to 10 ps of wire delay to its gate's; with M4 open the
-  flow's worst paths after the change are those before it (``metal-02``).
+  (``metal-01``), and the 18 moved pins 112.4 ps of setup slack and 27.6 ps of
+  hold slack at the flow's corners on a fresh extraction. M2 and M3 have 46 and
+  36 ohm/um in the platform's wire values against 20 on M4, so that a 35 um
+  connection out and back on M2 and M3 alone adds some 5 to 10 ps of wire delay
+  to its gate's. With M2 to M4, the moved pins keep 42.2 ps of setup slack and
+  47.3 ps of hold slack, and the block's worst paths are those before the
+  change (``metal-02``).
 
 How the stage keeps wires: for a pin that leaves a net (a flop's D input
 moved to its gate's output, or a spare's input taken from its tie net), only
@@ -759,13 +766,19 @@ wires are held there as fixed wires, so that the router can move none of
 them; each connection is a net of its own, which takes the pins without
 wires and, for each wired piece of the touched net, the part of that piece on
 one of the change's layers nearest to what it joins as a fixed terminal. The
-router is given M2 to M4 alone. The routes are then spliced into their nets
-in the cut layout, and the stage fails if a new wire lies outside the change's
-layers, if a touched net is not one piece with all its pins, if any other net
-or any section of the layout differs from the routed final revision, if a new
-via's M1 landing leaves its pin, or if the router's rule check finds a
-violation in the changed layout. The stage then extracts the layout afresh and
-times it at each corner.
+router is given M2 to M4 alone. Its own count of violations there includes
+conflicts between a new route and its own net's held wires, which are another
+net in that session, so the stage judges only the spliced layout. The routes
+are then spliced into their nets in the cut layout. Extraction reads a net's
+wires as a graph of points, so a kept wire is split where a new route ends
+inside its span, and new metal that lies on kept metal is left out.
+
+The stage fails if a new wire lies outside the change's layers, if a touched
+net is not one piece with all its pins or has wire that reaches no pin, if any
+other net or any section of the layout differs from the routed final
+revision, if a new via's M1 landing leaves its pin, or if the router's rule
+check finds a violation in the changed layout. It then extracts the layout
+afresh and times it at each corner.
 
 Sign-off proves the change metal-only with its frozen check against the
 routed final revision: ``base_layers``, pins, pin order and outline, and the
