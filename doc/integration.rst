@@ -222,10 +222,12 @@ must tell the revisions apart reads ``ID``.
 The final revision of release 1.3 carries 101 clusters of spare cells (1,919
 cells). Revision 3 is made from 32 of them, on the final revision's layout,
 with every cell, fill cell and pin where it was (sign-off's frozen check,
-``base_layers``). The chip orders anew only the masks in which the two GDS
-files differ, which the mask list (``make mask-list``) gives: M2 to M7 and V1
-to V6. The wells, fins, gates, active, select and threshold-voltage layers,
-the local interconnect, V0, M1 and the layers above M7 are unchanged.
+``base_layers``). From release 1.5 the chip orders anew six masks, those in
+which the two GDS files differ as the mask list (``make mask-list``) gives
+them: M2, M3 and M4 with V1, V2 and V3. The wells, fins, gates, active, select
+and threshold-voltage layers, the local interconnect, V0, M1 and M5 to M9 with
+V4 to V9 are unchanged, and no net outside the change is rerouted. Revision 3
+of release 1.3 re-ordered twelve masks (M2 to M7, V1 to V6) and is replaced.
 
 .. list-table:: Spares left on revision 3
    :header-rows: 1
