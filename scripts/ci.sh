@@ -87,7 +87,7 @@ for pid in $bench_pid $revision_pid $layout_pid $grade_pid; do
   wait "$pid" || lanes_ok=0
 done
 
-expected=30
+expected=31
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "ci: $passed passed, $failed failed, of $expected steps"
