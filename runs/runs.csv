@@ -112,3 +112,7 @@ tracks-01,c8ec4bf,macro track check on routed layouts,,,,,,,,make macro-tracks o
 ci-13,fe886ca,CI dry run,,,,,,,,fresh clone as root with an empty HOME: .ci/run passed 28 of 28 steps (macro track check and its case added) in 14 min 34 s
 ci-14,b26b5c9,CI dry run,,,,,,,,fresh clone as root with an empty HOME: .ci/run passed 30 of 30 steps in 12 min 56 s; the grade's layout in CI (345 s) gave a routed DEF identical to handoff-01's; scan shift 16 of 16 chains; channel check passed
 ci-15,ef641da,CI dry run,,,,,,,,fresh clone as root with an empty HOME of the last commit before the stop: .ci/run passed 30 of 30 steps in 11 min 25 s
+metal-02,9397f1f,revision 3 on the fewest masks,20.9,0,6.9,,0,,,make metal-eco on the working build: trials on M2 and M3 left 3 to 5 rule faults (3 at verdict bit 24's D pin each time); on M2 to M4 none; 213 wires and vias cut and 1111 added on M2 to M4 and V1 to V3 for 65 of 77 touched nets; moved pins setup 112.4 to 42.2 ps and hold 27.6 to 47.3 ps on fresh extractions; mask list M2 to M4 and V1 to V3 only; 9 dead-end wiring faults
+layouts-05,5974db8,released layouts after the new metal stage,,,,,,,,fresh clones of 7d48360 (4 threads) and 5974db8 (3 threads) running make synth and make handoff: base fast fast_eco final and compact_eco routed DEFs and netlists identical byte for byte; final_metal differs as intended
+ci-16,82bac0d,CI dry run,,,,,,,,fresh clone as root with an empty HOME: all 31 steps passed in 17 min 16 s but make ci failed since it still expected 30 steps; fixed in ad5e236
+signoff-22,9397f1f,record sign-off revision 3 of release 1.5,26.2,0,6.3,,0,11303,44.72,clean make signoff-revision-3 --record from a fresh clone beside the locked files: SIGNOFF OPEN with 28 passed and frozen open on its pending item layer/M1 (70 V1 vias on cell pins counted as M1 changes) and 20 figures written; frozen: 0 cells added removed moved or resized and 77 nets rerouted for 77 touched; other held layers unchanged; hold FF TT SS 6.3 9.8 14.2 ps; shift setup 248.0 ps; IR 1.49 and 1.67%; own checks pass (SLVT 12.2% of 84128 utilization 44.72% 16 of 16 chains reset outline 1328 lines spare report mask list M2 to M4 and V1 to V3); 1 h 11 min; largest process 12.3 GB; a first record attempt at 5b084a8 failed parasitics on 4 nets and was stopped

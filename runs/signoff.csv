@@ -93,11 +93,11 @@ tdf-metal,core_area_um2,66105.7
 tdf-metal,die_area_um2,68552.6
 tdf-metal,excepted_endpoints,1198
 tdf-metal,exceptions,12
-tdf-metal,hold_slack_ns,0.00631
+tdf-metal,hold_slack_ns,0.006301
 tdf-metal,max_delays_ns,0.833
 tdf-metal,period_ns,0.833
-tdf-metal,power_mw,151.36
+tdf-metal,power_mw,151.365
 tdf-metal,setup_slack_ns,0.026202
 tdf-metal,synth_cells,50878
 tdf-metal,timed_endpoints,52709
-tdf-metal,wire_length_um,1.29862e+06
+tdf-metal,wire_length_um,1.29896e+06
