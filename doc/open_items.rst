@@ -1,11 +1,13 @@
 Open items and limitations
 ==========================
 
-Every released level of Kava-TDF has ended in SIGNOFF PASS in a release run. The items
-below stay open, each with the project's pending row in ``signoff/pending`` or
-the run record under ``runs/`` that holds its figures. The pending row is the
-project's own and names no check of the sign-off command, so it does not
-enter the verdict.
+Every level of Kava-TDF up to release 1.4 ended in SIGNOFF PASS in a release
+run. Revision 3 of release 1.5 ends in SIGNOFF OPEN, with one item of the
+frozen check pending because of the way that check counts vias (below). The
+items below stay open, each with its pending row in ``signoff/pending`` or
+the run record under ``runs/`` that holds its figures. Rows that start with
+``flow:`` are the project's own and name no check of the sign-off command, so
+they do not enter the verdict.
 
 Global route overflow
 ---------------------
@@ -104,25 +106,50 @@ checker stops at the first differing point, and a structural compare of the
 two synthesized netlists found 5,868 of 12,181 register and output inputs
 changed in structure. No script derives the list from the two netlists.
 
-Wires of the metal-only change
-------------------------------
+Frozen check's count of M1 on revision 3
+----------------------------------------
 
-:Run records: ``signoff-16``, ``metal-01``
+:Pending row: ``tdf-metal:frozen:layer/M1``
+:Run records: ``metal-02``, ``signoff-22``
 
-The change stage destroys the wires of the nets that it touches, and the
-router reroutes a few neighbors as well (3 in ``signoff-16``, 80 nets in all
-against the stage's 77). Only the frozen check's count shows them.
+Revision 3 holds M1, and its frozen check names M1 among the held layers. The
+change adds 101 V1 vias on cell pins and takes 69 away, and the check counts
+each as a change of M1 (70 changes in ``signoff-22``), because a V1 via
+carries an M1 landing. Every such landing lies inside the M1 of its pin, so
+the M1 mask does not change: the mask list finds M1 identical in the two GDS
+files, and the metal stage checks that each new via lands inside a pin of its
+net. No change that joins cell pins can change V1 and pass this count, so the
+item is pending with a reason that starts with 'tool:', the mask list and the
+stage's check stand in, and revision 3 ends in SIGNOFF OPEN rather than PASS.
 
 Masks re-ordered by revision 3
 ------------------------------
 
-:Run records: ``metal-01``, ``release-1.3``
+:Pending row: ``flow:metal_masks``
+:Run records: ``metal-02``, ``signoff-22``
 
-Revision 3 re-orders twelve masks (M2 to M7 and V1 to V6) for 32 gates. The
-change's incremental route may use every signal layer (M2 to M7), and it took
-wires on all of them. A metal-only change usually restricts its routing to a
-few layers to cut the masks that it re-orders. Revision 3's layout is not
-changed in release 1.3, and a restricted route is left to a later release.
+Revision 3 of release 1.5 re-orders six masks (M2 to M4, V1 to V3) against
+the four planned (M2, M3, V1, V2), and no net outside the change (77 nets
+rerouted for 77 touched). On M2 and M3 alone, verdict bit 24's D pin cannot be
+reached: its M3 tracks to the north are closed by a VDD via stack and by its
+old net's held V3 landing. Three attempts left three end-of-line faults
+there. Release 1.3's revision 3 re-ordered twelve masks and rerouted three
+neighbour nets; both are replaced.
+
+Wiring left by the metal stage
+------------------------------
+
+:Run record: ``metal-02``
+
+Nine wiring faults of the router's wiring check remain in revision 3, all
+dead ends: four on M2 and five on M4, where a new wire runs past the landing
+that it joins. Sign-off's routing, parasitics, LVS and DRC checks pass with
+them. The stage also has weaknesses that this change did not meet and that no
+case covers (design review cases 72 to 75): its track figures count signal
+wires only, a patch set off beside a kept wire goes by its reference point, a
+moved pin under a wire with a joint inside its span makes the cut fail, and
+least-area patches are judged only by the rule checks. The plan of the masks
+was written after its trials, and its review came after them.
 
 Split spare clusters
 --------------------
