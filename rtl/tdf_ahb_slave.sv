@@ -57,6 +57,7 @@ module tdf_ahb_slave
   logic commit_refused;
   logic request_start;
   logic request_done;
+  logic request_refused;
 
   logic [3:0] staged_memory;
   logic [7:0] staged_row;
@@ -102,6 +103,7 @@ module tdf_ahb_slave
   assign commit_refused = waiting & core_running & !request & data_write & (staged_flags != 4'hf);
   assign request_start = waiting & core_running & !request & !commit_refused & !flushing & !acknowledge;
   assign request_done = waiting & core_running & request & acknowledge;
+  assign request_refused = waiting & !core_running & request;
 
   // bus response
   always_ff @(posedge clk) begin
@@ -149,8 +151,13 @@ module tdf_ahb_slave
   end
 
   // flush after a bus reset, done once the answer has been seen high and then low
+  // a request withdrawn because the core stopped is flushed as well, because the core may already have taken
+  // it, and its late acknowledge must not answer the next request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      flush <= 1'b1;
+      flushing <= 1'b1;
+    end else if (request_refused) begin
       flush <= 1'b1;
       flushing <= 1'b1;
     end else begin
