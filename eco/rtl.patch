@@ -9,11 +9,13 @@
    input  logic s5_last,
    input  logic [7:0] s5_profile,
    input  logic s6_valid,
-@@ -23,18 +25,24 @@
+@@ -23,18 +25,29 @@
    localparam int CONTROL_MACROS = (LANES > 16) ? 2 : 1;
    localparam int SELECT_WORDS = 32;
  
 -  logic [7:0] address;
++  logic value_grant;
++  logic control_grant;
 +  logic [7:0] value_address;
 +  logic [7:0] control_address;
    logic [3:0] read_memory;
@@ -30,15 +32,25 @@
 -  // the lane group may only be taken in a cycle in which no last pass reads it
 -  assign cfg_grant = cfg_request & (cfg_memory < MEMORY_TERMS) & !s5_last;
 -  assign address = s5_last ? s5_profile : cfg_row;
-+  // the lane group may only be taken in a cycle in which no pass reads it: every pass reads the control
-+  // memory from S4, one cycle ahead of the value memories, so that the word select is registered in S6
-+  assign cfg_grant = cfg_request & (cfg_memory < MEMORY_TERMS) & !s4_valid & !s5_last;
++  // a memory may only be taken in a cycle in which no pass reads it: a last pass reads the value memories
++  // in S5, and every pass reads the control memory in S4, since the select is registered in S6 before the
++  // pass is known to be the last
++  assign value_grant = cfg_request & (cfg_memory < MEMORY_CONTROL) & !s5_last;
++  assign control_grant = cfg_request & (cfg_memory >= MEMORY_CONTROL) & (cfg_memory < MEMORY_TERMS) & !s4_valid;
++  assign cfg_grant = value_grant | control_grant;
 +  assign value_address = s5_last ? s5_profile : cfg_row;
 +  assign control_address = s4_valid ? s4_profile : cfg_row;
  
    always_ff @(posedge clk) begin
      read_memory <= cfg_memory;
-@@ -50,7 +58,7 @@
+@@ -44,13 +57,13 @@
+   for (genvar macro = 0; macro < VALUE_MACROS; macro++) begin : g_value
+     logic selected;
+ 
+-    assign selected = cfg_grant & (cfg_memory == 4'(macro));
++    assign selected = value_grant & (cfg_memory == 4'(macro));
+ 
+     tdf_sram_256x128 u_sram (
        .clk(clk),
        .ce(s5_last | selected),
        .we(selected & cfg_write),
@@ -47,7 +59,12 @@
        .wdata(cfg_wdata),
        .rdata(value_rdata[macro])
      );
-@@ -64,9 +72,9 @@
+@@ -60,13 +73,13 @@
+   for (genvar macro = 0; macro < CONTROL_MACROS; macro++) begin : g_control
+     logic selected;
+ 
+-    assign selected = cfg_grant & (cfg_memory == MEMORY_CONTROL + 4'(macro));
++    assign selected = control_grant & (cfg_memory == MEMORY_CONTROL + 4'(macro));
  
      tdf_sram_256x128 u_sram (
        .clk(clk),
@@ -59,7 +76,7 @@
        .wdata(cfg_wdata),
        .rdata(control_rdata[macro])
      );
-@@ -87,24 +95,38 @@
+@@ -87,24 +100,38 @@
      end
    end
  
