@@ -64,7 +64,8 @@ each chain stays in one clock domain.
 Resets
 ------
 
-``core_rst_n`` may be driven by any source. The block synchronizes both of its
+``core_rst_n`` may be driven by any source, held low across at least two
+rising edges of a running ``core_clk``. The block synchronizes both of its
 edges. ``fabric_rst_n`` must be the AHB-Lite bus reset of the master that
 drives the port, asserted and released on a ``fabric_clk`` edge. Either reset
 can be applied alone, as the interface document states in Resets. After a core

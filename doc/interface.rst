@@ -105,7 +105,8 @@ A slice is transferred at a rising edge of ``core_clk`` at which both
 ``hdr_valid``. The port takes at most one slice every two cycles, which is
 600 Mpps at 1.2 GHz, so ``hdr_ready`` is low in the cycle after every slice
 taken. It is also low while the core is in reset and while the FIFO and the
-input register are full.
+input register are full. ``hdr_valid`` may fall, and the slice may change,
+before the slice is taken.
 
 Fields are in network byte order: a field of *n* bytes at offset *o* is the
 value of bytes *o* to *o+n-1*, with byte *o* most significant. Bit 7 of a byte is
@@ -538,9 +539,9 @@ data phase, so every such write has at least one wait state, and its ERROR
 response takes three cycles. Either reset clears the flags.
 
 A slice reads the lane memories and the term memories at different cycles of
-its last pass. A slice taken before the ``COMMIT`` write starts, whose verdict
-leaves after it completes, may use the old or the new contents of each
-memory's row.
+its last pass. A slice taken before the ``COMMIT`` write completes, whose
+verdict leaves after the write starts, may use the old or the new contents of
+each memory's row.
 
 A read of a configuration memory word returns the stored word, not the staged
 one. Reads complete once the memory has been read, which is after the verdict
@@ -563,7 +564,8 @@ zero-wait OKAY response. ERROR takes two cycles, the first with
      - ERROR, nothing done
    * - a reserved memory or register address
      - ERROR, nothing done
-   * - any transfer while the core is in reset (see Resets)
+   * - any transfer, a read of ``COMMIT`` included, while the core is in reset
+       (see Resets)
      - ERROR, nothing done
    * - write to a configuration memory word
      - OKAY with no wait state; the word is staged
@@ -592,7 +594,10 @@ Resets
 ------
 
 ``core_rst_n`` may be asserted and released at any time. Both edges are
-synchronized to ``core_clk`` before use.
+synchronized to ``core_clk`` before use. It must stay low across at least two
+rising edges of a running ``core_clk``. At power-up ``hdr_ready`` is low from
+the third rising edge with ``core_rst_n`` low, and ``verdict_valid`` from the
+fourth.
 
 A core reset alone:
 
@@ -602,11 +607,15 @@ A core reset alone:
   reset has ended, so no slice is taken into logic being cleared;
 * clears the counters, and keeps the configuration memory;
 * makes the AHB-Lite slave answer every transfer with ERROR until the core is
-  running again, and clears the staging register.
+  running again, and clears the staging register. ERROR responses begin at
+  most 5 ``core_clk`` and 3 ``fabric_clk`` cycles after ``core_rst_n`` falls. A
+  transfer started earlier, even after a short reset has ended, may be served.
 
 A ``COMMIT`` in flight when the core reset arrives is answered with OKAY, and
 the row is stored, or with ERROR, and the row holds either its old or its new
-contents, never a mix.
+contents, never a mix. A read or ``COMMIT`` that waits for the core when
+``core_rst_n`` falls is answered, OKAY or ERROR, within 5 ``core_clk`` and 5
+``fabric_clk`` cycles of the fall.
 
 After ``core_rst_n`` rises, ``hdr_ready`` rises within 4 cycles, and the first
 slice is taken normally. The AHB-Lite slave sees the core running again within
@@ -636,8 +645,9 @@ FIFO empty and no pass in flight, a slice of *n* passes has a latency of
 5n + 5 cycles: 10 for an untunneled slice (limit 13) and 20 for three layers
 (limit 25).
 
-Returning passes have priority over new slices, so a slice that finds the FIFO
-empty while passes are still in flight can wait for them. Each of the five loop
+Returning passes have priority over new slices, so a slice that finds the
+input register, the FIFO and the head queue empty while passes are still in
+flight can wait for them. Each of the five loop
 stages can hold a pass that returns at most twice more, so the wait is at most
 10 cycles and the latency at most 5n + 15, with no configuration access
 waiting.
