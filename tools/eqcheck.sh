@@ -10,6 +10,10 @@ netlist=$1
 stages=$2
 out=$3
 scan=${4:-}
+if [ ! -s "$netlist" ]; then
+  echo "no netlist at $netlist" >&2
+  exit 5
+fi
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
@@ -60,6 +64,9 @@ if [ "$stages" != none ]; then
   hints="hints: ['stages']"
 fi
 
+# the search gets EQCHECK_BUDGET_S seconds, and a run still alive five minutes past them is stopped and fails
+budget=${EQCHECK_BUDGET_S:-3600}
+
 liberty_list=$(printf "'%s', " "${libs[@]}")
 cat > "$out/job.yaml" <<EOF
 input_paths:
@@ -76,13 +83,13 @@ control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 $hints
 threads: 4
-budget_wall_s: 3600
+budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 
 cd "$out"
 status=0
-eqcheck --config job.yaml || status=$?
+timeout --kill-after=30 $((budget + 300)) eqcheck --config job.yaml || status=$?
 echo "eqcheck exit $status"
 exit $status

@@ -4,6 +4,7 @@ RTL_FILES := $(wildcard rtl/*.sv)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: synth synth-units synth-final synth-metal synth-fast eqcheck eqcheck-layout eqcheck-final eqcheck-metal eqcheck-fast
+.PHONY: eqcheck-place eqcheck-place-case
 
 # synthesis
 synth: $(SYNTH_DIR)/tdf.v
@@ -68,8 +69,27 @@ eqcheck-layout:
 	mkdir -p $(EQCHECK_DIR)
 	tools/eqcheck.sh $(LAYOUT_NETLIST) none $(EQCHECK_DIR)/layout scan > $(EQCHECK_DIR)/layout.log 2>&1 || { tail -20 $(EQCHECK_DIR)/layout.log; exit 1; }
 
+# equivalence of the placed netlist, with the scan flops swapped in and the chains stitched
+# below about 1,800 s of budget the checker chose a search that took three times as long on this netlist
+PLACED_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+PLACED_BUDGET_S := 2400
+
+eqcheck-place:
+	mkdir -p $(EQCHECK_DIR)
+	EQCHECK_BUDGET_S=$(PLACED_BUDGET_S) tools/eqcheck.sh $(PLACED_NETLIST) none $(EQCHECK_DIR)/place scan > $(EQCHECK_DIR)/place.log 2>&1 || { tail -20 $(EQCHECK_DIR)/place.log; exit 1; }
+	grep "Verdict: EQUIVALENT (exit 0)" $(EQCHECK_DIR)/place.log
+
+# a copy whose verdict bit 5 takes bit 4's data input must differ at that output, and an undecided run fails
+eqcheck-place-case:
+	mkdir -p $(EQCHECK_DIR)/place_case
+	python3 tests/cases/moved_register_input.py $(PLACED_NETLIST) $(EQCHECK_DIR)/place_case/moved.v
+	EQCHECK_BUDGET_S=$(PLACED_BUDGET_S) tools/eqcheck.sh $(EQCHECK_DIR)/place_case/moved.v none $(EQCHECK_DIR)/place_case/run scan > $(EQCHECK_DIR)/place_case.log 2>&1; \
+		status=$$?; test $$status -eq 1 || { tail -20 $(EQCHECK_DIR)/place_case.log; exit 1; }
+	grep "Found difference for PO: verdict_data\[5\] " $(EQCHECK_DIR)/place_case.log
+	grep "Verdict: NOT-EQUIVALENT (exit 1)" $(EQCHECK_DIR)/place_case.log
+
 # names for the rest of the project, which does not name the tools
-.PHONY: equivalence equivalence-final equivalence-metal equivalence-fast tool-check
+.PHONY: equivalence equivalence-final equivalence-metal equivalence-fast equivalence-placed equivalence-placed-case tool-check
 equivalence: eqcheck
 
 equivalence-final: eqcheck-final
@@ -77,6 +97,10 @@ equivalence-final: eqcheck-final
 equivalence-metal: eqcheck-metal
 
 equivalence-fast: eqcheck-fast
+
+equivalence-placed: eqcheck-place
+
+equivalence-placed-case: eqcheck-place-case
 
 tool-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
