@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # The checks that every landing runs (make ci). Four lanes run side by side on the 15 cores of
 # the build machine: the base revision's testbench, coverage and mutants; the testbenches of the final
-# revision, the 1.3 GHz grade and revision 3; the chain from lint through synthesis, placement and the early
-# sign-off; and, once the base is placed, the grade's layout with its scan chains and channels. Within a lane the steps run in order. Every step's result is written to build/ci/results.txt,
+# revision, the 1.3 GHz grade and revision 3; the chain from lint through synthesis, placement, the proof of
+# the placed netlist and the early sign-off; and, once the base is placed, the grade's layout with its scan chains and channels. Within a lane the steps run in order. Every step's result is written to build/ci/results.txt,
 # and make ci fails if any step failed or any lane ended without writing all of its steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -62,6 +62,8 @@ layout_lane() {
   step views-check-case make views-check-case
   step scan-shift make scan-shift
   step scan-shift-case make scan-shift-case
+  step placed-equivalence make equivalence-placed
+  step placed-equivalence-case make equivalence-placed-case
   step early signoff run signoff/tdf.toml --early build/flow/results/asap7/tdf/base/3_place.def --out build/signoff/early -j 6
 }
 
@@ -87,7 +89,7 @@ for pid in $bench_pid $revision_pid $layout_pid $grade_pid; do
   wait "$pid" || lanes_ok=0
 done
 
-expected=31
+expected=33
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "ci: $passed passed, $failed failed, of $expected steps"
