@@ -3,7 +3,8 @@
 
 cut:    from the DEF with the changed connections (every wire still as routed) and the change record of
         flow/metal_eco.tcl, cut from each touched net only the wires that reached a pin that left it, on the
-        layers that the change may use, and list the connections that are still to be routed (the routing
+        layers that the change may use, patch what the cut leaves under a layer's least area or as a line end
+        in front of other nets' metal, and list the connections that are still to be routed (the routing
         tasks, each with its pins without wires and, for each wired piece of the net, the shapes that the new
         route may end on).
 splice: add the wires that flow/metal_route.tcl drew for the tasks to their nets, check that they lie on the
@@ -21,6 +22,7 @@ CHANGE_METALS = ["M2", "M3"]
 CHANGE_VIAS = ["VIA12", "VIA23"]
 VERTICAL = {"M1", "M3", "M5", "M7", "M9"}
 AREAS = {}
+LINE_ENDS = {}
 NET_ENTRY = re.compile(r"^    - (\S+)")
 
 
@@ -69,6 +71,7 @@ def read_tech(path, dbu):
                 widths[layer] = round(float(words[1]) * dbu)
             if layer is not None and words[0] == "AREA" and layer not in AREAS:
                 AREAS[layer] = round(float(words[1]) * dbu * dbu)
+    read_line_ends(path, dbu)
     for name in CHANGE_VIAS:
         if name not in vias:
             fail(f"the technology LEF has no via {name}")
@@ -76,6 +79,29 @@ def read_tech(path, dbu):
         if name not in widths:
             fail(f"the technology LEF has no width for {name}")
     return widths, vias
+
+
+def read_line_ends(path, dbu):
+    """Each routing layer's end-of-line rule, in DEF units: the longest edge that counts as a line end, the space
+    it needs ahead and the reach to either side, the end-to-end space and the corner space."""
+    with open(path) as stream:
+        text = "\n".join(line.split("#")[0] for line in stream)
+    for match in re.finditer(r"^\s*LAYER (\S+)\s*$(.*?)^\s*END \1\s*$", text, re.MULTILINE | re.DOTALL):
+        layer, body = match.group(1), match.group(2)
+        if not re.search(r"TYPE\s+ROUTING", body):
+            continue
+        rules = re.findall(r"(?<![A-Z_])SPACING\s+(\S+)\s+ENDOFLINE\s+(\S+)\s+WITHIN\s+(\S+)([^;]*)", body)
+        if not rules:
+            continue
+        corners = [float(value) for value in re.findall(r"CORNERSPACING[^;]*?(?<![A-Z_])SPACING\s+(\S+)", body)]
+        ends = [float(value) for _, _, _, rest in rules for value in re.findall(r"ENDTOEND\s+(\S+)", rest)]
+        LINE_ENDS[layer] = {
+            "width": round(max(float(rule[1]) for rule in rules) * dbu),
+            "space": round(max(float(rule[0]) for rule in rules) * dbu),
+            "within": round(max(float(rule[2]) for rule in rules) * dbu),
+            "end_to_end": round(max(ends, default=0) * dbu),
+            "corner": round(max(corners, default=0) * dbu),
+        }
 
 
 # ---------------------------------------------------------------------------------------------------------------
@@ -305,6 +331,249 @@ def read_change(path):
 
 
 # ---------------------------------------------------------------------------------------------------------------
+# other nets' metal, for the line ends that the cut leaves
+
+POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*) \)")
+
+
+def section(lines, title):
+    """The statements of a DEF section, each as one line of text."""
+    try:
+        start = next(i for i, line in enumerate(lines) if line.startswith(title + " "))
+    except StopIteration:
+        return []
+    text = []
+    for line in lines[start + 1:]:
+        if line.startswith("END " + title):
+            break
+        text.append(line.strip())
+    return [item.strip() for item in " ".join(text).split(" ;") if item.strip()]
+
+
+def read_def_vias(design, vias):
+    """The tech vias with the DEF's own via definitions, fixed shapes and via rules alike."""
+    found = dict(vias)
+    for item in section(design.head, "VIAS"):
+        words = item.split()
+        if words[0] != "-":
+            fail(f"via definition not understood: {item}")
+        name = words[1]
+        shapes = []
+        for match in re.finditer(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+            shapes.append((match.group(1), tuple(int(value) for value in match.group(2, 3, 4, 5))))
+        if "VIARULE" in words:
+            values = {}
+            for key, count in (("CUTSIZE", 2), ("LAYERS", 3), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2),
+                               ("ORIGIN", 2), ("OFFSET", 4)):
+                if key in words:
+                    at = words.index(key)
+                    values[key] = words[at + 1:at + 1 + count]
+            if any(key not in values for key in ("CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE")):
+                fail(f"via rule not understood: {item}")
+            cut_x, cut_y = (int(value) for value in values["CUTSIZE"])
+            space_x, space_y = (int(value) for value in values["CUTSPACING"])
+            rows, columns = (int(value) for value in values.get("ROWCOL", ["1", "1"]))
+            origin_x, origin_y = (int(value) for value in values.get("ORIGIN", ["0", "0"]))
+            offsets = [int(value) for value in values.get("OFFSET", ["0", "0", "0", "0"])]
+            enclosure = [int(value) for value in values["ENCLOSURE"]]
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            bottom, _, top = values["LAYERS"]
+            for layer, (ex, ey), (dx, dy) in ((bottom, enclosure[0:2], offsets[0:2]), (top, enclosure[2:4], offsets[2:4])):
+                cx, cy = origin_x + dx, origin_y + dy
+                shapes.append((layer, (round(cx - half_x - ex), round(cy - half_y - ey),
+                                       round(cx + half_x + ex), round(cy + half_y + ey))))
+        elif not shapes:
+            fail(f"via definition not understood: {item}")
+        found[name] = shapes
+    return found
+
+
+def other_metal(design, layers, widths, vias):
+    """Metal of every net on the given layers, regular and special wiring: for each layer, a list
+    of nets and boxes. A regular path is extended by half its width at each end, a special one is not."""
+    found = {layer: [] for layer in layers}
+    statement = re.compile(r"^(?:\+ ROUTED|NEW) (\S+) (.*)$")
+    for item in section(design.head, "NONDEFAULTRULES"):
+        for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", item):
+            if layer in found and int(width) != widths[layer]:
+                fail(f"non-default rule {item.split()[1]} widens {layer}, which the cut does not read")
+
+    def add(net, layer, width, extension, rest):
+        rest = re.sub(r"\b(?:TAPER|TAPERRULE \S+|MASK \d+)\b", " ", rest)
+        if "RECT" in rest.split():
+            head, box = rest.split("RECT", 1)
+            (x, y), = [(int(a), int(b)) for a, b in POINT.findall(head)]
+            a, b, c, d = (int(value) for value in re.findall(r"-?\d+", box)[:4])
+            if layer in found:
+                found[layer].append((net, (x + a, y + b, x + c, y + d)))
+            return
+        points = []
+        for match in POINT.finditer(rest):
+            px = points[-1][0] if match.group(1) == "*" else int(match.group(1))
+            py = points[-1][1] if match.group(2) == "*" else int(match.group(2))
+            points.append((px, py))
+        words = POINT.sub(" ", rest).split()
+        if not points or len(words) > 1:
+            fail(f"net {net}: wire {layer} {rest} not understood")
+        if words:
+            if words[0] not in vias:
+                fail(f"net {net}: via {words[0]} is not defined")
+            x, y = points[-1]
+            for via_layer, (a, b, c, d) in vias[words[0]]:
+                if via_layer in found:
+                    found[via_layer].append((net, (x + a, y + b, x + c, y + d)))
+        if layer not in found:
+            return
+        half = width // 2
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            if x1 == x2:
+                found[layer].append((net, (x1 - half, min(y1, y2) - extension, x1 + half, max(y1, y2) + extension)))
+            else:
+                found[layer].append((net, (min(x1, x2) - extension, y1 - half, max(x1, x2) + extension, y1 + half)))
+
+    for item in section(design.head + design.tail, "SPECIALNETS"):
+        net = item.split()[1]
+        if re.search(r"\+ (?:FIXED|COVER|SHIELD|RECT|POLYGON|VIA) ", item):
+            fail(f"special net {net}: wiring other than routed paths and vias, which the cut does not read")
+        for part in re.split(r" (?=\+ ROUTED |NEW )", item)[1:]:
+            match = re.match(r"^(?:\+ ROUTED|NEW) (\S+) (\d+)((?: \+ (?:SHAPE|STYLE) \S+)*) (\(.*)$", part.strip())
+            if not match:
+                fail(f"special net {net}: wire {part} not understood")
+            rest = re.sub(r" \+ (?:USE|SOURCE|WEIGHT) .*$", "", match.group(4))
+            add(net, match.group(1), int(match.group(2)), 0, rest)
+    # the writer's usual statements are read at once, the rest through add
+    usual = re.compile(r"^\s*(?:\+ ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \)(?: \( (-?\d+|\*) (-?\d+|\*) \)"
+                       r"| RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)| (\S+))\s*;?\s*$")
+    halves = {layer: widths[layer] // 2 for layer in layers}
+    for net in design.names:
+        for line in design.entries[net]:
+            match = usual.match(line)
+            if match:
+                layer, x, y, x2, y2, a, b, c, d, via = match.groups()
+                if via is not None:
+                    if via not in vias:
+                        fail(f"net {net}: via {via} is not defined")
+                    x, y = int(x), int(y)
+                    for via_layer, (a, b, c, d) in vias[via]:
+                        if via_layer in found:
+                            found[via_layer].append((net, (x + a, y + b, x + c, y + d)))
+                elif layer not in found:
+                    continue
+                elif a is not None:
+                    x, y = int(x), int(y)
+                    found[layer].append((net, (x + int(a), y + int(b), x + int(c), y + int(d))))
+                else:
+                    x, y = int(x), int(y)
+                    x2 = x if x2 == "*" else int(x2)
+                    y2 = y if y2 == "*" else int(y2)
+                    half = halves[layer]
+                    found[layer].append((net, (min(x, x2) - half, min(y, y2) - half, max(x, x2) + half,
+                                               max(y, y2) + half)))
+                continue
+            text = line.strip().rstrip(";").strip()
+            match = statement.match(text)
+            if not match:
+                if re.match(r"(?:NEW|\+ (?:ROUTED|FIXED|COVER|NOSHIELD)) ", text):
+                    fail(f"net {net}: wire {text} not understood")
+                continue
+            layer = match.group(1)
+            width = widths.get(layer, 0)
+            add(net, layer, width, width // 2, match.group(2))
+    return found
+
+
+def line_end_patch(name, layer, node, boxes, segment, metal, widths):
+    """A patch that carries a line end that the cut leaves on kept metal past other nets' metal that ends in
+    front of it, along the track of the removed segment, so that their ends lie side by side; None where no patch
+    is needed, and a reason where none fits inside the removed segment."""
+    rule = LINE_ENDS.get(layer)
+    if rule is None:
+        return None
+    horizontal = layer not in VERTICAL
+    (x, y) = node[1]
+    far = [point for _, point in segment.nodes if point != (x, y)][0]
+    ahead = (far[0] - x) if horizontal else (far[1] - y)
+    if ahead == 0:
+        return None
+    sign = 1 if ahead > 0 else -1
+
+    # in a frame that looks toward falling a along the track, with c across it
+    def frame(box):
+        a1, c1, a2, c2 = (box[0], box[1], box[2], box[3]) if horizontal else (box[1], box[0], box[3], box[2])
+        return (-a2, -a1, c1, c2) if sign > 0 else (a1, a2, c1, c2)
+
+    def unframe(a1, a2, c1, c2):
+        if sign > 0:
+            a1, a2 = -a2, -a1
+        return (a1, c1, a2, c2) if horizontal else (c1, a1, c2, a2)
+
+    def along(point):
+        return -sign * (point[0] if horizontal else point[1])
+
+    _, _, track_low, track_high = frame(segment.shapes[0][1])
+    node_a = along((x, y))
+    limit = along(far)
+    kept = [frame(box) for box in boxes]
+    on_track = [box for box in kept if box[2] < track_high and box[3] > track_low]
+    if not on_track:
+        return None
+    start = min(box[0] for box in on_track)
+    edge = [box for box in on_track if box[0] == start]
+    if union_length([(box[2], box[3]) for box in edge]) >= rule["width"]:
+        return None
+    reach = max(rule["within"], rule["corner"])
+    space = max(rule["space"], rule["end_to_end"], rule["corner"])
+    overlap = widths[layer]
+
+    # other nets' edges that face the line end: the ends of their metal toward it, less those inside a net's metal
+    x1, y1, x2, y2 = unframe(limit - space, start + overlap + 1, track_low - reach, track_high + reach)
+    near = defaultdict(list)
+    for net, box in metal:
+        if net != name and box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1:
+            near[net].append(frame(box))
+    edges = []
+    for net, net_boxes in near.items():
+        for a1, a2, c1, c2 in net_boxes:
+            if a1 >= start:
+                continue
+            inside = [(box[2], box[3]) for box in net_boxes if box[0] <= a2 < box[1]]
+            covered = union_length([(max(low, c1), min(high, c2)) for low, high in inside if low < c2 and high > c1])
+            if covered < c2 - c1:
+                edges.append((a1, a2, c1, c2, net))
+    end = start
+    blockers = set()
+    while True:
+        facing = [item for item in edges if item[0] < end and end - space < item[1] < end + overlap]
+        if not facing:
+            break
+        same = sorted({item[4] for item in facing if item[2] < track_high and item[3] > track_low})
+        if same:
+            return f"metal of {' '.join(same)} ends ahead on the same track"
+        end = min(item[1] for item in facing) - overlap
+        blockers |= {item[4] for item in facing}
+        if end < limit:
+            return "the removed segment is too short to pass " + " ".join(sorted(blockers))
+    if end == start:
+        return None
+    return unframe(end, node_a, track_low, track_high), start - end, sorted(blockers)
+
+
+def union_length(spans):
+    """Length of a union of intervals."""
+    total = 0
+    top = None
+    for low, high in sorted(span for span in spans if span[1] > span[0]):
+        if top is None or low > top:
+            total += high - low
+            top = high
+        elif high > top:
+            total += high - top
+            top = high
+    return total
+
+
+# ---------------------------------------------------------------------------------------------------------------
 # cut
 
 
@@ -317,6 +586,8 @@ def cut(arguments):
     removed_by_layer = defaultdict(lambda: [0, 0])
     all_current = {}
     kept_elements = {}
+    metal = None
+    line_ends = 0
     for name in sorted(nets):
         key = name
         if key not in design.entries:
@@ -410,6 +681,16 @@ def cut(arguments):
                 cut_nodes.add(node)
                 queue.extend(other for other in at_node[node] if not elements[other].removed)
 
+        def add_patch(node, patch):
+            layer, (x, y) = node
+            tokens = [layer, "(", str(x), str(y), ")", "RECT", "(", str(patch[0] - x), str(patch[1] - y),
+                      str(patch[2] - x), str(patch[3] - y), ")"]
+            element = Element(name, tokens, widths, vias)
+            elements.append(element)
+            neighbours[len(elements) - 1] = []
+            on_pin[len(elements) - 1] = []
+            return element
+
         # the cut must leave no metal under the layer's least area: where the metal left at a cut point on the
         # change's layers is too small (a via's landing whose wire went), a patch lengthens it along the layer's
         # direction, toward the cut point, inside the room that the cut freed
@@ -441,45 +722,61 @@ def cut(arguments):
                     and not elements[next(iter(group))].changeable:
                 # a held via's bare landing is a tap of the new route, which gives it its metal
                 bare_landings.add(node)
-                continue
-            area = union_area(boxes)
-            if area >= AREAS[layer]:
-                continue
-            x1 = min(box[0] for box in boxes)
-            y1 = min(box[1] for box in boxes)
-            x2 = max(box[2] for box in boxes)
-            y2 = max(box[3] for box in boxes)
-            # toward the far end of a wire that the cut took away here, else toward the cut point
-            toward = None
+            elif union_area(boxes) < AREAS[layer]:
+                area = union_area(boxes)
+                x1 = min(box[0] for box in boxes)
+                y1 = min(box[1] for box in boxes)
+                x2 = max(box[2] for box in boxes)
+                y2 = max(box[3] for box in boxes)
+                # toward the far end of a wire that the cut took away here, else toward the cut point
+                toward = None
+                for index in removed_at[node]:
+                    element = elements[index]
+                    if element.kind == "segment" and element.layer == layer:
+                        far = [point for node_layer, point in element.nodes if point != (x, y)]
+                        if far:
+                            toward = far[0]
+                if toward is None:
+                    toward = (x, y)
+                if layer in VERTICAL:
+                    width = x2 - x1
+                    need = -(-AREAS[layer] // width) - (y2 - y1)
+                    if toward[1] <= (y1 + y2) / 2:
+                        patch = (x1, y1 - need, x2, y1 + 1)
+                    else:
+                        patch = (x1, y2 - 1, x2, y2 + need)
+                else:
+                    width = y2 - y1
+                    need = -(-AREAS[layer] // width) - (x2 - x1)
+                    if toward[0] <= (x1 + x2) / 2:
+                        patch = (x1 - need, y1, x1 + 1, y2)
+                    else:
+                        patch = (x2 - 1, y1, x2 + need, y2)
+                element = add_patch(node, patch)
+                boxes.append(patch)
+                report.append(f"area {name} {layer} at {x} {y}: {area} of {AREAS[layer]} nm2 left, patch {element.text}")
+
+            # a line end that the cut leaves on held or kept metal is fixed metal in the routing session, which the
+            # router cannot mend, so a patch on the freed track carries it past other nets' ends in front of it
             for index in removed_at[node]:
-                element = elements[index]
-                if element.kind == "segment" and element.layer == layer:
-                    far = [point for node_layer, point in element.nodes if point != (x, y)]
-                    if far:
-                        toward = far[0]
-            if toward is None:
-                toward = (x, y)
-            if layer in VERTICAL:
-                width = x2 - x1
-                need = -(-AREAS[layer] // width) - (y2 - y1)
-                if toward[1] <= (y1 + y2) / 2:
-                    patch = (x1, y1 - need, x2, y1 + 1)
-                else:
-                    patch = (x1, y2 - 1, x2, y2 + need)
-            else:
-                width = y2 - y1
-                need = -(-AREAS[layer] // width) - (x2 - x1)
-                if toward[0] <= (x1 + x2) / 2:
-                    patch = (x1 - need, y1, x1 + 1, y2)
-                else:
-                    patch = (x2 - 1, y1, x2 + need, y2)
-            tokens = [layer, "(", str(x), str(y), ")", "RECT", "(", str(patch[0] - x), str(patch[1] - y),
-                      str(patch[2] - x), str(patch[3] - y), ")"]
-            element = Element(name, tokens, widths, vias)
-            elements.append(element)
-            neighbours[len(elements) - 1] = []
-            on_pin[len(elements) - 1] = []
-            report.append(f"area {name} {layer} at {x} {y}: {area} of {AREAS[layer]} nm2 left, patch {element.text}")
+                segment = elements[index]
+                if segment.kind != "segment" or segment.layer != layer or (layer in VERTICAL) != (
+                        segment.span[0] == segment.span[2]):
+                    continue
+                if metal is None:
+                    metal = other_metal(design, CHANGE_METALS, widths, read_def_vias(design, vias))
+                found = line_end_patch(name, layer, node, boxes, segment, metal[layer], widths)
+                if found is None:
+                    continue
+                if isinstance(found, str):
+                    report.append(f"line end {name} {layer} at {x} {y} left as cut: {found}")
+                    continue
+                patch, length, blockers = found
+                element = add_patch(node, patch)
+                boxes.append(patch)
+                line_ends += 1
+                report.append(f"line end {name} {layer} at {x} {y}: {length} nm longer to pass the end of "
+                              f"{' '.join(blockers)}, patch {element.text}")
 
         # dead ends: points where a cut element met the net and one kept element is left, off any pin; the new
         # route must reach each of them
@@ -636,6 +933,7 @@ def cut(arguments):
         for layer in sorted(removed_by_layer):
             count, length = removed_by_layer[layer]
             stream.write(f"cut on {layer}: {count} wires and vias, {length / design.dbu:.3f} um\n")
+        stream.write(f"line ends lengthened: {line_ends}\n")
         stream.write(f"tasks: {len(tasks)}\n")
     print(f"metal wires cut: {sum(count for count, _ in removed_by_layer.values())} wires and vias on "
           f"{' '.join(sorted(removed_by_layer)) or 'no layer'}; {len(tasks)} nets to route")
