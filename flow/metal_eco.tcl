@@ -14,7 +14,7 @@ source [file join [file dirname [file normalize [info script]]] metal_timing.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-report_slack before
+report_slack before $::env(RESULTS_DIR)/6_0_metal_failing_before.txt
 report_moved_ends before
 
 # each gate kind and the spare master that serves it
@@ -156,7 +156,9 @@ foreach gate $gates {
     exit 1
   }
 
-  # nearest free spare of the kind to the middle of what the gate connects
+  # nearest free spare of the kind to the middle of what the gate connects; a gate that drives a moved pin
+  # takes the spare nearest that pin, because the old net reaches the pin through held layers and must be
+  # tapped there, and the gate's output returns to it, so only the gate's other inputs travel
   set points {}
   foreach input $inputs {
     if {[dict exists $source_point $input]} {
@@ -169,7 +171,7 @@ foreach gate $gates {
     }
   }
   if {[dict exists $load_points gate:$name]} {
-    lappend points {*}[dict get $load_points gate:$name]
+    set points [dict get $load_points gate:$name]
   }
   set x 0
   set y 0

@@ -30,8 +30,10 @@ write_spef $::env(RESULTS_DIR)/6_1_fill.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
 }
-report_moved_ends changed
-if {[report_slack changed] > 0} {
+set moved_slack [report_moved_ends changed]
+report_slack changed $::env(RESULTS_DIR)/6_1_metal_failing.txt
+if {[report_new_failures $::env(RESULTS_DIR)/6_0_metal_failing_before.txt $::env(RESULTS_DIR)/6_1_metal_failing.txt] > 0
+    || $moved_slack < 0} {
   puts "FAIL the changed layout misses timing, which only spares and wires may mend"
   exit 1
 }
