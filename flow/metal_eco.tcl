@@ -128,6 +128,19 @@ foreach drive $drives {
   lassign $drive reference output
   dict lappend load_points $output [center [[pin_iterm $block $reference] getInst]]
 }
+# a gate that only feeds other gates is drawn toward the pins that those gates drive, where they will sit
+set reader_points [dict create]
+foreach gate $gates {
+  set reader [lindex $gate 0]
+  if {![dict exists $load_points gate:$reader]} {
+    continue
+  }
+  foreach input [lrange $gate 2 end] {
+    if {[string match "gate:*" $input]} {
+      dict lappend reader_points [string range $input 5 end] {*}[dict get $load_points gate:$reader]
+    }
+  }
+}
 
 # the global route is kept; only the nets that the change touches lose their wires
 set touched [dict create]
@@ -158,7 +171,8 @@ foreach gate $gates {
 
   # nearest free spare of the kind to the middle of what the gate connects; a gate that drives a moved pin
   # takes the spare nearest that pin, because the old net reaches the pin through held layers and must be
-  # tapped there, and the gate's output returns to it, so only the gate's other inputs travel
+  # tapped there, and the gate's output returns to it, so only the gate's other inputs travel; a gate that
+  # feeds such gates counts the pins that they drive
   set points {}
   foreach input $inputs {
     if {[dict exists $source_point $input]} {
@@ -172,6 +186,8 @@ foreach gate $gates {
   }
   if {[dict exists $load_points gate:$name]} {
     set points [dict get $load_points gate:$name]
+  } elseif {[dict exists $reader_points $name]} {
+    lappend points {*}[dict get $reader_points $name]
   }
   set x 0
   set y 0
