@@ -112,9 +112,14 @@ handoff:
 	$(MAKE) compact-eco-views
 
 # each level's hand-off views against its routed DEF (written by make handoff): files, abstract size and pins,
-# both timing views with the fast one faster on every clock-to-output arc, netlist ports, parasitics, GDS and
-# clocks; the small cases must pass once and fail three times
+# both timing views with the fast one faster on every clock-to-output arc, netlist ports, parasitics, GDS, clocks,
+# and each mode's constraints loaded in the timer from the folder alone; the small cases must pass once and fail
+# five times
 VIEWS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+VIEWS_TIMER ?= sta
+VIEWS_LIBERTY = $(addprefix '$(FLOW_HOME)/platforms/asap7/lib/NLDM/,$(addsuffix ',asap7sc7p5t_*_LVT_SS_nldm_2*.lib* \
+	asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* fakeram7_64x256.lib fakeram_256x128.lib))
+VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --timer $(VIEWS_TIMER) --liberty $(VIEWS_LIBERTY)
 VIEWS_LEVELS = base:build/flow/results/asap7/tdf/base final:build/final/flow/results/asap7/tdf/final \
 	fast:build/fast/flow/results/asap7/tdf/fast_eco final_metal:build/final/flow/results/asap7/tdf/final_metal \
 	compact:build/compact/flow/results/asap7/tdf/compact_eco
@@ -128,7 +133,7 @@ views-check:
 	status=0; \
 	for level in $(VIEWS_LEVELS); do \
 		name=$${level%%:*}; results=$${level#*:}; \
-		$(VIEWS_PYTHON) scripts/check_views.py build/handoff/$$name --def $$results/6_final.def \
+		$(VIEWS_CHECK) --work $(VIEWS_DIR)/$$name build/handoff/$$name --def $$results/6_final.def \
 			> $(VIEWS_DIR)/$$name.log 2>&1 || status=1; \
 		grep "^FAIL" $(VIEWS_DIR)/$$name.log; tail -1 $(VIEWS_DIR)/$$name.log; \
 	done; \
@@ -136,20 +141,29 @@ views-check:
 
 views-check-case:
 	$(VIEWS_PYTHON) tests/cases/views_case.py $(VIEWS_CASE_DIR)
-	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_CASE_DIR)/good --def $(VIEWS_CASE_DIR)/tdf.def \
+	$(VIEWS_CHECK) --work $(VIEWS_CASE_DIR)/good_timer $(VIEWS_CASE_DIR)/good --def $(VIEWS_CASE_DIR)/tdf.def \
 		> $(VIEWS_CASE_DIR)/good.log 2>&1 || { cat $(VIEWS_CASE_DIR)/good.log; exit 1; }
-	grep "^views check .*: 14 of 14 passed$$" $(VIEWS_CASE_DIR)/good.log
-	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_CASE_DIR)/slow_as_fast --def $(VIEWS_CASE_DIR)/tdf.def \
+	grep "^views check .*: 17 of 17 passed$$" $(VIEWS_CASE_DIR)/good.log
+	$(VIEWS_CHECK) --work $(VIEWS_CASE_DIR)/slow_as_fast_timer $(VIEWS_CASE_DIR)/slow_as_fast --def $(VIEWS_CASE_DIR)/tdf.def \
 		> $(VIEWS_CASE_DIR)/slow_as_fast.log 2>&1; test $$? -eq 1
 	grep "^FAIL nominal voltage 0.63 V slow, 0.63 V fast$$" $(VIEWS_CASE_DIR)/slow_as_fast.log
 	grep "^FAIL fast view's longest clock-to-output below the slow view's on every output; .*not faster: verdict_valid (1)$$" \
 		$(VIEWS_CASE_DIR)/slow_as_fast.log
-	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_CASE_DIR)/abstract_too_wide --def $(VIEWS_CASE_DIR)/tdf.def \
-		> $(VIEWS_CASE_DIR)/abstract_too_wide.log 2>&1; test $$? -eq 1
+	$(VIEWS_CHECK) --work $(VIEWS_CASE_DIR)/abstract_too_wide_timer $(VIEWS_CASE_DIR)/abstract_too_wide \
+		--def $(VIEWS_CASE_DIR)/tdf.def > $(VIEWS_CASE_DIR)/abstract_too_wide.log 2>&1; test $$? -eq 1
 	grep "^FAIL abstract size 10.540 x 5.000 um, die 10.000 x 5.000 um$$" $(VIEWS_CASE_DIR)/abstract_too_wide.log
-	$(VIEWS_PYTHON) scripts/check_views.py $(VIEWS_CASE_DIR)/no_parasitics --def $(VIEWS_CASE_DIR)/tdf.def \
+	$(VIEWS_CHECK) --work $(VIEWS_CASE_DIR)/no_parasitics_timer $(VIEWS_CASE_DIR)/no_parasitics --def $(VIEWS_CASE_DIR)/tdf.def \
 		> $(VIEWS_CASE_DIR)/no_parasitics.log 2>&1; test $$? -eq 1
 	grep "^FAIL views present: .*(missing or empty: tdf.spef)$$" $(VIEWS_CASE_DIR)/no_parasitics.log
+	$(VIEWS_CHECK) --work $(VIEWS_CASE_DIR)/outside_helper_timer $(VIEWS_CASE_DIR)/outside_helper --def $(VIEWS_CASE_DIR)/tdf.def \
+		> $(VIEWS_CASE_DIR)/outside_helper.log 2>&1; test $$? -eq 1
+	grep "^FAIL constraints name no file outside the folder: .*; tdf_interfaces.sdc line 2 names /opt/signoff/sdc.tcl, outside the folder$$" \
+		$(VIEWS_CASE_DIR)/outside_helper.log
+	grep "^FAIL tdf_func.sdc does not load: .*/opt/signoff/sdc.tcl lies outside the hand-off folder$$" $(VIEWS_CASE_DIR)/outside_helper.log
+	$(VIEWS_CHECK) --work $(VIEWS_CASE_DIR)/missing_pin_timer $(VIEWS_CASE_DIR)/missing_pin --def $(VIEWS_CASE_DIR)/tdf.def \
+		> $(VIEWS_CASE_DIR)/missing_pin.log 2>&1; test $$? -eq 1
+	grep "^FAIL tdf_func.sdc does not load: Warning .*: tdf_interfaces.sdc line 2, pin 'u_merge.s1_slice\[684\]\$$_DFF_P_/CLK' not found.$$" \
+		$(VIEWS_CASE_DIR)/missing_pin.log
 
 # the whole sign-off of the routed layout, rebuilt from the RTL, then the own checks on it
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def

@@ -10,7 +10,10 @@ those of the 1.3 GHz grade to ``build/handoff/fast`` and of the compact
 derivative to ``build/handoff/compact``, in about 22 minutes from a clean
 checkout. ``make views-check`` then compares each folder with its level's
 routed layout: abstract size and pins, both timing views, netlist ports,
-parasitics, GDS and clocks (run record ``handoff-01``).
+parasitics, GDS and clocks. It also loads each constraint file that creates
+the clocks in OpenSTA, with the netlist and the slow Liberty, from a copy of
+the folder's constraints alone, and fails on a file that names anything
+outside the folder or leaves a warning (run record ``handoff-02``).
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +44,17 @@ parasitics, GDS and clocks (run record ``handoff-01``).
        the ``tdf_fast_*`` files of the same four for the grade
      - the SDC of each mode, the port budgets they share and the level's
        layout constraints; each folder holds its own level's files only
+
+The project's port budgets take their clock and reference pin from a helper
+of the sign-off installation, which picks the register nearest the mean
+clock arrival among the registers of the session that loads it. The hand-off
+SDC needs neither the helper nor the project. ``make views`` reads ``func``
+(``tdf_fast_func.sdc`` for the grade) on the routed layout as sign-off reads
+it, with the slow and fast corners loaded, and writes the shared port budgets
+with the clock and reference pin that the helper gave there as literal words
+(``-clock core_clk -reference_pin [get_pins {...}]``). The other files are
+the project's own. The reference pins are named from the block's top, so a
+chip session reads them with the block's instance as its current instance.
 
 The timing views are written from constraints without the ports' driving
 cells, so that the chip's own drivers are not counted twice. Their clock to

@@ -198,8 +198,16 @@ eco-report: eco
 # hand-off views; each corner's timing view is written in a session of its own, since a session
 # with both corners loaded gives the fast view the slow clock-to-output
 HANDOFF = $(TDF_ROOT)/build/handoff/$(FLOW_VARIANT)
-# the constraints of the level: its two modes, the port budgets that they share and its layout constraints
+# the constraints of the level: its two modes, the main one first, the port budgets that they share and its layout
+# constraints
 HANDOFF_SDC ?= tdf_func.sdc tdf_shift.sdc tdf_interfaces.sdc tdf_layout.sdc
+
+# the port budget helper lies outside the project and picks its reference pin among the registers of the session
+# that loads it, which in a chip are the chip's; so the main mode is read on the routed layout as sign-off reads
+# it, in the open timer that sign-off runs (the flow's own picks its pin otherwise), and the shared budgets are
+# written with the clock and pin that the helper gave
+HANDOFF_SDC_RUN = OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(TDF_ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_views_sdc \
+	HANDOFF_SDC_SOURCE=$(TDF_ROOT)/constraints
 
 .PHONY: views
 
@@ -218,12 +226,12 @@ views: final
 	cp $(FLOW_RESULTS)/tdf_slow.lib $(FLOW_RESULTS)/tdf_fast.lib $(HANDOFF)/
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tdf.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tdf.spef
-	cp $(addprefix $(TDF_ROOT)/constraints/,$(HANDOFF_SDC)) $(HANDOFF)/
+	$(ORFS) $(HANDOFF_SDC_RUN) HANDOFF_SDC='$(HANDOFF_SDC)' HANDOFF_DIR=$(HANDOFF) > /dev/null
+	grep -q "hand-off constraints complete" $(FLOW_LOGS)/7_views_sdc.log
+	grep "^reference \|^written " $(FLOW_LOGS)/7_views_sdc.log
 
 # the same views of the post-route repair's layout, with the constraints of the level's revision
 ECO_HANDOFF = $(TDF_ROOT)/build/handoff/$(FLOW_VARIANT)
-# the constraints of the level: its two modes, the port budgets that they share and its layout constraints
-HANDOFF_SDC ?= tdf_func.sdc tdf_shift.sdc tdf_interfaces.sdc tdf_layout.sdc
 ECO_HANDOFF_SDC ?= tdf_fast_func.sdc tdf_fast_interfaces.sdc tdf_fast_layout.sdc tdf_fast_shift.sdc
 
 .PHONY: eco-views
@@ -241,7 +249,9 @@ eco-views: eco
 	cp $(ECO_RESULTS)/tdf_slow.lib $(ECO_RESULTS)/tdf_fast.lib $(ECO_HANDOFF)/
 	cp $(ECO_RESULTS)/6_final.v $(ECO_HANDOFF)/tdf.v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_HANDOFF)/tdf.spef
-	cp $(addprefix $(TDF_ROOT)/constraints/,$(ECO_HANDOFF_SDC)) $(ECO_HANDOFF)/
+	$(ECO_ORFS) $(HANDOFF_SDC_RUN) HANDOFF_SDC='$(ECO_HANDOFF_SDC)' HANDOFF_DIR=$(ECO_HANDOFF) > /dev/null
+	grep -q "hand-off constraints complete" $(ECO_LOGS)/7_views_sdc.log
+	grep "^reference \|^written " $(ECO_LOGS)/7_views_sdc.log
 
 # the base floorplan database, which the final revision starts from
 BASE_RESULTS = $(TDF_ROOT)/build/flow/results/asap7/tdf/base

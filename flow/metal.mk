@@ -98,8 +98,10 @@ metal-views-stage: metal-stage
 	cp $(METAL_RESULTS)/tdf_slow.lib $(METAL_RESULTS)/tdf_fast.lib $(METAL_HANDOFF)/
 	cp $(METAL_RESULTS)/6_final.v $(METAL_HANDOFF)/tdf.v
 	cp $(METAL_RESULTS)/6_final.spef $(METAL_HANDOFF)/tdf.spef
-	cp $(TDF_ROOT)/constraints/tdf_func.sdc $(TDF_ROOT)/constraints/tdf_shift.sdc $(TDF_ROOT)/constraints/tdf_interfaces.sdc \
-		$(TDF_ROOT)/constraints/tdf_final_layout.sdc $(METAL_HANDOFF)/
+	$(METAL_ORFS) $(HANDOFF_SDC_RUN) HANDOFF_DIR=$(METAL_HANDOFF) \
+		HANDOFF_SDC='tdf_func.sdc tdf_shift.sdc tdf_interfaces.sdc tdf_final_layout.sdc' > /dev/null
+	grep -q "hand-off constraints complete" $(METAL_LOGS)/7_views_sdc.log
+	grep "^reference \|^written " $(METAL_LOGS)/7_views_sdc.log
 
 metal-views: $(FINAL_START_DEF)
 	$(FINAL_FLOW) metal-views-stage

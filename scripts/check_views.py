@@ -12,18 +12,27 @@ compares it with the routed DEF:
 * the netlist's module tdf has the abstract's signal pins as ports;
 * the parasitics name design tdf and hold nets;
 * the GDS has a top cell tdf that lies inside the die;
-* the constraints define both clocks, core_clk and fabric_clk.
+* the constraints define both clocks, core_clk and fabric_clk;
+* the constraints name no file outside the folder, and each file that creates the clocks (a mode) loads in the
+  timer with the netlist and the cells' and macros' Liberty, from a copy of the folder's constraints alone, with
+  every source of a file outside that copy refused, and leaves no warning, no error and no port budget without a
+  reference pin.
 
 Every finding is printed as PASS or FAIL; the exit status is 1 if any item failed or could not be read.
 """
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 
 CLOCKS = ("core_clk", "fabric_clk")
 VIEW_FILES = ("tdf.gds", "tdf.lef", "tdf_slow.lib", "tdf_fast.lib", "tdf.v", "tdf.spef")
+TIMER_SECONDS = 900
 
 
 class Failure(Exception):
@@ -264,6 +273,164 @@ def read_gds(path):
     return tops, (box.left, box.bottom, box.right, box.top)
 
 
+SOURCE = re.compile(r"(?:^|[;\[{]\s*)source\s+(.*)")
+SOURCE_BESIDE = re.compile(r"^\[file join \[file dirname \[info script\]\] ([\w.-]+)\]$")
+PATH_OUTSIDE = re.compile(r"(?:^|[\s{\"\[])((?:/|~|\.\./)[^\s{}\[\]\";]*|\$(?:::)?env\(\w*\))")
+
+
+def sdc_outside(folder, sdc_files):
+    """Lines of the constraints that name a file or a setting outside the folder, and the files sourced inside it."""
+    outside = []
+    beside = 0
+    for path in sdc_files:
+        name = os.path.basename(path)
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                text = line.strip()
+                if not text or text.startswith("#"):
+                    continue
+                named = [match.group(1) for match in PATH_OUTSIDE.finditer(text)]
+                outside += [f"{name} line {number} names {word}, outside the folder" for word in named]
+                source = SOURCE.search(text)
+                if source and not named:
+                    target = source.group(1).split(";")[0].strip()
+                    local = SOURCE_BESIDE.match(target)
+                    target = local.group(1) if local else target
+                    if not re.fullmatch(r"[\w.-]+", target) or not os.path.isfile(os.path.join(folder, target)):
+                        outside.append(f"{name} line {number} sources {target}, which is not a file of the folder")
+                    else:
+                        beside += 1
+    return sorted(set(outside), key=outside.index), beside
+
+
+TIMER_SCRIPT = """foreach path {{{liberty}}} {{
+  read_liberty $path
+}}
+read_verilog {{{netlist}}}
+link_design tdf
+
+# a constraint may source only files of the copied folder
+set folder {{{folder}}}
+rename source source_anywhere
+proc source {{args}} {{
+  set path [file normalize [lindex $args end]]
+  if {{[file dirname $path] ne $::folder}} {{
+    error "$path lies outside the hand-off folder"
+  }}
+  uplevel 1 [list source_anywhere {{*}}$args]
+}}
+
+puts "views check: reading {mode}"
+if {{[catch {{read_sdc $folder/{mode}}} message]}} {{
+  puts "views check: read_sdc stopped: $message"
+  exit 1
+}}
+puts "views check: read {mode}"
+write_sdc -no_timestamp {{{applied}}}
+puts "views check: written"
+"""
+
+
+def load_mode(folder, mode, timer, liberty, work):
+    """Load one mode's constraints in the timer from a copy of the folder's constraints; (ok, text)."""
+    scratch = os.path.join(os.path.abspath(work), os.path.splitext(mode)[0])
+    shutil.rmtree(scratch, ignore_errors=True)
+    copied = os.path.join(scratch, "sdc")
+    os.makedirs(copied)
+    for path in glob.glob(os.path.join(folder, "*.sdc")):
+        shutil.copy(path, copied)
+    copied = os.path.realpath(copied)
+    applied = os.path.join(scratch, "applied.sdc")
+    script = os.path.join(scratch, "load.tcl")
+    with open(script, "w") as stream:
+        stream.write(TIMER_SCRIPT.format(liberty=" ".join(liberty), netlist=os.path.abspath(os.path.join(folder, "tdf.v")),
+                                         folder=copied, mode=mode, applied=applied))
+    command = [timer, "-no_init", "-exit", script] if os.path.basename(timer).startswith("openroad") else \
+        [timer, "-no_init", "-no_splash", "-exit", script]
+    try:
+        run = subprocess.run(command, cwd=scratch, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                             timeout=TIMER_SECONDS)
+    except FileNotFoundError:
+        return False, f"{mode} not loaded: no timer {timer}"
+    except subprocess.TimeoutExpired:
+        return False, f"{mode} not loaded: the timer took over {TIMER_SECONDS} s"
+    with open(os.path.join(scratch, "load.log"), "w") as stream:
+        stream.write(run.stdout)
+    lines = run.stdout.splitlines()
+    start = f"views check: reading {mode}"
+    if start not in lines:
+        tail = next((line for line in reversed(lines) if line.strip()), "no output")
+        return False, f"{mode} not loaded: the design did not link ({tail})"
+    during = lines[lines.index(start) + 1:]
+    end = f"views check: read {mode}"
+    warnings = [line.strip() for line in during[:during.index(end) if end in during else len(during)]
+                if re.match(r"(?i)^\s*\[?(warning|error)\b", line)]
+    stopped = [line for line in during if line.startswith("views check: read_sdc stopped")]
+    if stopped:
+        return False, f"{mode} does not load: {(warnings or [stopped[0].split(': ', 2)[2]])[0]}"
+    if end not in during or "views check: written" not in lines or run.returncode != 0:
+        return False, f"{mode} not loaded: the timer ended with status {run.returncode}"
+    if warnings:
+        return False, f"{mode} leaves {len(warnings)} warnings or errors, first: {warnings[0]}"
+    clocks = set()
+    budgets = 0
+    references = {}
+    unreferenced = 0
+    with open(applied) as stream:
+        for line in stream:
+            match = re.match(r"create_clock .*-name (\S+)", line)
+            if match:
+                clocks.add(match.group(1).strip("{}"))
+            if not re.match(r"set_(input|output)_delay ", line):
+                continue
+            clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", line)
+            if not clock:
+                continue
+            budgets += 1
+            pin = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", line)
+            if pin:
+                references.setdefault(clock.group(1), set()).add(pin.group(1))
+            else:
+                unreferenced += 1
+    named = "; ".join(f"{clock} at {' '.join(sorted(pins))}" for clock, pins in sorted(references.items()))
+    text = (f"{mode} loads alone in the timer: clocks {', '.join(sorted(clocks)) or 'none'}, {budgets} port delays, "
+            f"referred to {named or 'no pin'}")
+    if unreferenced or not budgets:
+        return False, text + f"; {unreferenced} port delays without a reference pin"
+    return True, text
+
+
+def check_constraints(folder, liberty, timer, work, report):
+    sdc_files = sorted(glob.glob(os.path.join(folder, "*.sdc")))
+    clocks = set()
+    modes = []
+    for path in sdc_files:
+        with open(path) as stream:
+            found = re.findall(r"create_clock\b[^\n]*-name\s+\{?(\w+)", stream.read())
+        clocks.update(found)
+        if found:
+            modes.append(os.path.basename(path))
+    lacking = [clock for clock in CLOCKS if clock not in clocks]
+    report.item(sdc_files and not lacking, f"constraints: {len(sdc_files)} files defining " +
+                ", ".join(sorted(clocks)) + (f"; no clock {' '.join(lacking)}" if lacking else ""))
+
+    outside, beside = sdc_outside(folder, sdc_files)
+    report.item(sdc_files and not outside,
+                f"constraints name no file outside the folder: {len(sdc_files)} files, {beside} sources of files "
+                f"beside them" + (f"; {'; '.join(outside[:3])}" if outside else ""))
+
+    found = {pattern: sorted(glob.glob(pattern)) for pattern in liberty}
+    missing = [pattern for pattern, paths in found.items() if not paths]
+    if not liberty or missing:
+        raise Failure("no Liberty files for the timer" + (f" (none at {' '.join(missing[:3])})" if missing else ""))
+    liberty = [path for paths in found.values() for path in paths]
+    os.makedirs(work, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        loads = list(pool.map(lambda mode: load_mode(folder, mode, timer, liberty, work), modes))
+    for ok, text in loads:
+        report.item(ok, text)
+
+
 def check(folder, def_path, report):
     die, def_pins = read_def(def_path)
     missing = [name for name in VIEW_FILES if not os.path.isfile(os.path.join(folder, name))
@@ -325,27 +492,21 @@ def check(folder, def_path, report):
     report.item(inside, f"GDS top cell tdf, box {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} um "
                         f"inside the die {die[0]:.3f} {die[1]:.3f} {die[2]:.3f} {die[3]:.3f} um")
 
-    sdc_files = sorted(glob.glob(os.path.join(folder, "*.sdc")))
-    clocks = set()
-    for path in sdc_files:
-        with open(path) as stream:
-            for match in re.finditer(r"create_clock\b[^\n]*-name\s+\{?(\w+)", stream.read()):
-                clocks.add(match.group(1))
-    lacking = [clock for clock in CLOCKS if clock not in clocks]
-    report.item(sdc_files and not lacking, f"constraints: {len(sdc_files)} files defining " +
-                ", ".join(sorted(clocks)) + (f"; no clock {' '.join(lacking)}" if lacking else ""))
-
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("folder", help="hand-off folder of one level")
     parser.add_argument("--def", dest="def_path", required=True, help="the level's routed DEF")
+    parser.add_argument("--liberty", nargs="+", default=[], help="the cells' and macros' Liberty of one corner (globs)")
+    parser.add_argument("--timer", default="sta", help="OpenSTA, or openroad")
+    parser.add_argument("--work", help="folder for the timer's sessions (default: a new temporary folder)")
     args = parser.parse_args()
     report = Report()
     try:
         if not os.path.isdir(args.folder):
             raise Failure(f"no folder {args.folder}")
         check(args.folder, args.def_path, report)
+        check_constraints(args.folder, args.liberty, args.timer, args.work or tempfile.mkdtemp(prefix="views_"), report)
     except (Failure, OSError, ValueError, IndexError) as error:
         report.item(False, f"views check stopped: {error}")
     total = report.passed + report.failed

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Write small hand-off folders for the views check: one that must pass, and three that must fail (a fast timing
-view that carries the slow view's delays, an abstract larger than the die, and a folder without parasitics)."""
+"""Write small hand-off folders for the views check: one that must pass, and five that must fail (a fast timing
+view that carries the slow view's delays, an abstract larger than the die, a folder without parasitics, port budgets
+that source the helper from outside the folder, and a reference pin that the netlist lacks)."""
 import os
 import shutil
 import sys
@@ -109,8 +110,26 @@ SPEF = """*SPEF "IEEE 1481-1998"
 *END
 """
 
-SDC = """create_clock -name core_clk -period 833 [get_ports core_clk]
-create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+MODE = """create_clock -name core_clk -period {period} [get_ports core_clk]
+create_clock -name fabric_clk -period {fabric_period} [get_ports fabric_clk]
+
+source [file join [file dirname [info script]] tdf_interfaces.sdc]
+"""
+
+BUDGETS = """# port budgets
+set_input_delay -clock core_clk -reference_pin [get_pins {{{pin}}}] -max 375 [get_ports hdr_valid]
+set_input_delay -clock core_clk -reference_pin [get_pins {{{pin}}}] -min 0 [get_ports hdr_valid]
+set_output_delay -clock core_clk -reference_pin [get_pins {{{pin}}}] -max 335 [get_ports verdict_valid]
+set_output_delay -clock core_clk -reference_pin [get_pins {{{pin}}}] -min 0 [get_ports verdict_valid]
+"""
+
+HELPER_BUDGETS = """# port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 375 [get_ports hdr_valid]
+set_input_delay {*}$core_outside -min 0 [get_ports hdr_valid]
+set_output_delay {*}$core_outside -max 335 [get_ports verdict_valid]
+set_output_delay {*}$core_outside -min 0 [get_ports verdict_valid]
 """
 
 
@@ -119,7 +138,8 @@ def write(path, text):
         stream.write(text)
 
 
-def folder(root, name, width="10.000", fast=("0.77", "5, 7", "60, 70", "65, 75"), spef=True):
+def folder(root, name, width="10.000", fast=("0.77", "5, 7", "60, 70", "65, 75"), spef=True,
+           budgets=BUDGETS.format(pin="verdict_reg/CLK")):
     path = os.path.join(root, name)
     os.makedirs(path)
     write(os.path.join(path, "tdf.lef"), LEF.format(width=width))
@@ -130,7 +150,9 @@ def folder(root, name, width="10.000", fast=("0.77", "5, 7", "60, 70", "65, 75")
     write(os.path.join(path, "tdf.v"), VERILOG)
     if spef:
         write(os.path.join(path, "tdf.spef"), SPEF)
-    write(os.path.join(path, "tdf_func.sdc"), SDC)
+    write(os.path.join(path, "tdf_func.sdc"), MODE.format(period=833, fabric_period=2500))
+    write(os.path.join(path, "tdf_shift.sdc"), MODE.format(period=10000, fabric_period=10000))
+    write(os.path.join(path, "tdf_interfaces.sdc"), budgets)
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("tdf")
@@ -147,6 +169,8 @@ def main():
     folder(root, "slow_as_fast", fast=("0.63", "9, 12", "100, 120", "110, 130"))
     folder(root, "abstract_too_wide", width="10.540")
     folder(root, "no_parasitics", spef=False)
+    folder(root, "outside_helper", budgets=HELPER_BUDGETS)
+    folder(root, "missing_pin", budgets=BUDGETS.format(pin="u_merge.s1_slice[684]$_DFF_P_/CLK"))
     return 0
 
 
