@@ -7,8 +7,8 @@ clocks, resets, supplies and scan control with its neighbors. ``make handoff``
 writes the views of each revision to ``build/handoff/base``,
 ``build/handoff/final`` and ``build/handoff/final_metal`` (revision 3), and
 those of the 1.3 GHz grade to ``build/handoff/fast`` and of the compact
-derivative to ``build/handoff/compact``, in about 22 minutes from a clean
-checkout. ``make views-check`` then compares each folder with its level's
+derivative to ``build/handoff/compact``, in about an hour from a clean
+checkout with four flow threads. ``make views-check`` then compares each folder with its level's
 routed layout: abstract size and pins, both timing views, netlist ports,
 parasitics, GDS and clocks. It also loads each constraint file that creates
 the clocks in OpenSTA, with the netlist and the slow Liberty, from a copy of
