@@ -18,7 +18,12 @@ the compact derivative's floorplan plan against the specification and the
 flow settings, before its first trial layout, and cases 66 to 75 from a review
 of revision 3's mask plan against the specification and the change stage for
 release 1.5. That review came after the plan's trials, not before them as
-asked, and after the first record attempt's layout.
+asked, and after the first record attempt's layout. Cases 76 to 80 are faults
+of the configuration path and of the hand-off constraints found after release
+1.5 by simulation and by loading the views, and cases 81 to 83 faults of the
+metal stage that its first run on the final revision of release 1.6 showed. The mends of cases 76 and 77 were
+worked through the specification before their layout runs, and each case's
+test fails on the RTL of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -626,3 +631,78 @@ asked, and after the first record attempt's layout.
      - medium
      - The router's rule check of the spliced layout and sign-off's routing and drc checks judge them.
      - stage log; sign-off routing and drc of the record run
+   * - 76
+     - Under saturating two-pass traffic S4 holds a pass in every cycle, so the
+       final revision, which granted the whole lane group only with S4 empty and
+       no last pass in S5, made every lane memory access wait for the hold.
+       Lane reads took about 10 ``fabric_clk`` cycles against 7 for term reads,
+       and the rate fell to 553 Mpps over the reads.
+     - high
+     - The value memories are granted when S5 holds no last pass, as in the
+       base revision, and the control memory, which every pass reads in S4,
+       when S4 is empty. The control memory's wait and cost under load are
+       stated in the interface.
+     - ``config`` run (lane against term access times and the rate during
+       them); run record ``bench-05``
+   * - 77
+     - After a core reset of two edges, the slave still sees the core running
+       and passes a read to it, then refuses the read with ERROR. The core has
+       taken it and acknowledges it late, and the slave takes that acknowledge
+       as the answer to the next read, which returns the refused read's word.
+     - high
+     - The slave raises the flush handshake when it withdraws a request, and
+       starts no new request until the core has answered it from idle. The
+       same cause is mended in the base revision.
+     - ``core_reset`` runs (a refused read swept over the window, then a read
+       at once), which find the slave's fault only together with the old lane
+       grant; run record ``bench-05``
+   * - 78
+     - With the split grant, a commit of a value row can fall between a
+       slice's control read and its value read.
+     - low
+     - None needed. One commit writes one memory, so one commit never splits
+       a slice's rows, and a change that spans the control and a value row
+       is written in three commits as the integration notes state.
+     - ``config`` run (every read returns its own word)
+   * - 79
+     - The flush after a withdrawn request lengthens the wait of the next
+       transfer that needs the core.
+     - low
+     - The wait is stated in the interface's Resets section.
+     - ``core_reset`` runs
+   * - 80
+     - The hand-off constraints source the sign-off command's helper from its
+       installed path, so they do not load on a chip team's machine, and
+       where they do load the port budgets are measured from the chip's own
+       registers.
+     - medium
+     - The hand-off folders hold constraints with the port budgets resolved
+       to the numbers and the reference pin that the layout's own session
+       found, and the views check loads each of them in a timer.
+     - make views-check, make views-check-case; run record ``handoff-02``
+   * - 81
+     - The cut ends at a held via whose landing then forms a new line end, 12
+       nm from another net's M4 patch where the end-of-line rule wants 24 nm.
+       The landing is held in the scratch session, so the router cannot mend
+       it.
+     - high
+     - The cut reads each layer's end-of-line and corner rules and other nets'
+       metal, and lengthens such a line end on the freed track past that
+       metal; the patch is part of the tap.
+     - stage log (check_drc: 0 violations); run record ``metal-03``
+   * - 82
+     - The ID bit's OR2 took the spare nearest the mean of its register and
+       the identity gate, 68 um from the register, while its old net can only
+       be tapped at the register's pin. The route out and back gave the pin
+       -94.8 ps of setup slack.
+     - high
+     - A gate that drives a moved pin takes the spare nearest that pin.
+     - stage log (moved pins lines); run record ``metal-03``
+   * - 83
+     - The stage failed on a hold end of the routed final revision that the
+       change does not touch (-2.6 ps by the stage's extraction, +1.1 ps at
+       sign-off), so any change would have failed.
+     - medium
+     - The stage fails on a moved pin below zero or on an end that fails only
+       after the change or by more, and lists the rest for sign-off.
+     - stage log (failing end lines); sign-off slack of the record runs

@@ -211,9 +211,13 @@ range test on the final revision.
 On the final revision a lane that changes between a masked compare and a range
 test while traffic uses its profile is rewritten in three commits: the control
 row with the lane off, the value row, then the control row with the new
-operator. The final revision also waits for S4 to be empty before it grants a
-configuration access to the lanes, which lengthens the wait for a lane memory
-by at most one cycle under load.
+operator. The final revision grants its lane control memory (memory 10) only
+when S4 is empty, because every pass reads it there. Under saturating traffic
+an access to that memory therefore stops new slices for a few cycles. It takes
+about 3 ``fabric_clk`` cycles longer than an access to another memory, and
+costs about 2 to 3 slices each time. Software that reads or commits control
+rows often under full load should count that loss: control and term memory
+reads in turn, back to back, hold the block at about 565 Mpps.
 
 The comparison of the two routed layouts, die, core and every pin with its
 layer, shape, edge and order, is written by ``make revision-compare``, and

@@ -590,6 +590,15 @@ waited 4 core cycles without one, it stops new slices from entering the
 pipeline until the access is done, which bounds the wait to about 20 core
 cycles, because every pass in flight leaves the loop within 10 cycles.
 
+The value, mask and term memories are read only by last passes, so their
+accesses find a free cycle within a few cycles even under saturating traffic.
+On the final revision every pass reads the lane control memory (memory 10), so
+under saturating traffic an access to it waits for that stop. Its reads
+then take 10.6 ``fabric_clk`` cycles on average and at most 13, against 7.7
+for the other memories, counted as wait states plus one, and each costs about
+2 to 3 slices of the header port's rate. Control and term memory reads in
+turn, back to back, hold the block at about 565 Mpps.
+
 Resets
 ------
 
@@ -620,7 +629,11 @@ contents, never a mix. A read or ``COMMIT`` that waits for the core when
 After ``core_rst_n`` rises, ``hdr_ready`` rises within 4 cycles, and the first
 slice is taken normally. The AHB-Lite slave sees the core running again within
 16 ``core_clk`` and 3 ``fabric_clk`` cycles. A transfer started before that gets
-ERROR and does nothing, and one started after it is served normally.
+ERROR and does nothing, and one started after it is served normally. When the
+transfer that got ERROR had already been passed to the core, a transfer after
+it that needs the core is held with ``ahb_hreadyout`` low until the core has
+confirmed that the refused access is finished, as after a fabric reset. No
+transfer is answered with the result of a refused one.
 
 ``fabric_rst_n`` is the AHB-Lite bus reset, released on a ``fabric_clk`` edge.
 A fabric reset alone:

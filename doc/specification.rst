@@ -284,6 +284,13 @@ abandoned access, and the slave holds new core accesses until the flush answer
 has been seen high and then low. So no acknowledge of an abandoned access can be
 taken for a new one, and the handshake can never wait on both sides.
 
+The slave raises the same flush when it drops ``req`` because it sees the
+core's running flag low. After a short core reset the core can take such a
+request before the slave has seen the flag fall, and acknowledge it later. The
+slave answers the transfer with ERROR at once and starts no new request until
+the flush answer has been seen high and then low, so that late acknowledge is
+never taken for the next transfer, whatever the core's wait for its memory.
+
 The core's configuration engine waits for a cycle in which the pipeline does
 not read the addressed memory group. After 4 cycles it raises a hold that stops
 the head queue from entering S1. Returning passes still enter, and the loop is
@@ -547,11 +554,18 @@ against 3.4 ps in the base (runs ``synth-03`` and ``synth-02``, wire load by
 fanout before repair). At sign-off the range compare in S7 is the final
 revision's worst setup path, at +46.6 ps (run ``signoff-03``).
 
-The lane group now grants a configuration access only in a cycle in which
-neither S4 holds a slice nor S5 holds a last pass. A slice's control row is
-read at the edge that takes it into S5 and its value rows at the edge that
-takes it into S6. No access is granted in the cycle between, so the rows of
-one slice are read with no commit between them, as in the base revision.
+The lane group grants an access to a value memory in a cycle in which S5
+holds no last pass, as in the base revision, and an access to the control
+memory in a cycle in which S4 holds no slice. A slice's control row is read at
+the edge that takes it into S5 and its value rows at the edge that takes it
+into S6, and at each of those edges the memory that it reads is not granted. A
+commit writes one memory, so one commit never splits the rows of a slice.
+Because every pass reads the control memory, S4 is never empty under
+saturating traffic, and a control memory access waits for the hold (see
+Configuration path). Its reads then take 10.6 ``fabric_clk``
+cycles on average and at most 13, against 7.7 for the other memories (wait
+states plus one, run record ``bench-05``), and each costs about 2 to 3
+slices. The value memories keep the base revision's wait.
 
 The final netlist is synthesized from the patched copy and laid out anew in
 the base floorplan. Its flow reads the outline, rows, tracks, pins and macro
@@ -694,11 +708,16 @@ and its QN output the inverted value.
 That is 32 gates: 27 AND2, 3 NOR2, a NAND2 and an OR2. The flag gate is
 doubled because its 17 loads lie in at least six clusters. The change stage
 starts from the final revision's routed database, maps each gate in order
-onto the nearest free spare of its kind (nearest to the mean of the places of
-the cells that it connects), moves the spare's inputs from the tie net and
+onto the nearest free spare of its kind, moves the spare's inputs from the tie net and
 its output onto a net of its own, and moves the listed pins onto the gates'
-outputs. Every cell, fill cell and pin stays where and as it is, and timing
-is mended only with spares and wires.
+outputs. A gate whose output takes a moved pin goes to the spare nearest
+that pin, because the pin's old net comes down to it through held layers and
+is tapped there, and the gate's output returns to it. Any other gate goes to
+the spare nearest the mean of the places of the cells that it connects, where
+a gate that feeds other gates counts the pins that they drive, so that the
+flag gates sit among their loads. Every
+cell, fill cell and pin stays where and as it is, and timing is mended only
+with spares and wires.
 
 Masks of the change
 ^^^^^^^^^^^^^^^^^^^
@@ -709,8 +728,9 @@ net, and of the touched nets wherever it is unchanged, stays on its masks.
 The plan, with the figures of the trials that fixed it (run record
 ``metal-02``; the trials ran before this plan was written, so the plan did not precede them):
 
-* Distances. The spares that the stage takes lie 4.5 to 34.7 um from the pins
-  that their gates join (``metal-01``, the same spares today). Each
+* Distances. The spares that the stage takes lie 0.2 to 60.2 um from the
+  pins that their gates join on the final revision of release 1.6
+  (``metal-03``), against 4.5 to 34.7 um when the plan was made (``metal-01``). Each
   connection's span is at most 51 x 61 um (the flag gates, which reach 9 and
   10 pins); the verdict bits' spans are 3 x 3 um to 35 x 40 um.
 * Where the touched nets run today. The 77 touched nets hold 122.6 um of
@@ -748,9 +768,10 @@ The plan, with the figures of the trials that fixed it (run record
   hold slack at the flow's corners on a fresh extraction. M2 and M3 have 46 and
   36 ohm/um in the platform's wire values against 20 on M4, so that a 35 um
   connection out and back on M2 and M3 alone adds some 5 to 10 ps of wire delay
-  to its gate's. With M2 to M4, the moved pins keep 42.2 ps of setup slack and
-  47.3 ps of hold slack, and the block's worst paths are those before the
-  change (``metal-02``).
+  to its gate's. With M2 to M4, the moved pins kept 42.2 ps of setup slack and
+  47.3 ps of hold slack on the final revision of release 1.5 (``metal-02``),
+  and keep 18.2 and 38.9 ps on that of release 1.6 (``metal-03``), and the
+  block's worst paths are those before the change.
 
 How the stage keeps wires: for a pin that leaves a net (a flop's D input
 moved to its gate's output, or a spare's input taken from its tie net), only
@@ -760,7 +781,10 @@ then meets nothing else, up to a joint with the rest of the net or a via that
 is held; a patch goes once nothing that it touches is left. Where the cut
 leaves a landing under its layer's least area, a patch lengthens it into the
 room that the cut freed; a held via left bare is a place that the new route
-must reach. Every other wire of a touched net stays. The new connections
+must reach. Where the cut leaves a line end on kept or held metal that faces
+another net's metal ending within the layer's end-of-line or corner reach, a
+patch on the freed track carries the line end past that metal, and the new
+route may end on the patch. Every other wire of a touched net stays. The new connections
 are then routed in a scratch session read from the cut layout: every net's
 wires are held there as fixed wires, so that the router can move none of
 them; each connection is a net of its own, which takes the pins without
@@ -778,7 +802,10 @@ net is not one piece with all its pins or has wire that reaches no pin, if any
 other net or any section of the layout differs from the routed final
 revision, if a new via's M1 landing leaves its pin, or if the router's rule
 check finds a violation in the changed layout. It then extracts the layout
-afresh and times it at each corner.
+afresh and times it at each corner, and fails if a moved pin misses setup or
+hold, or if an end misses timing that did not miss it before the change, or
+misses it by more. An end that already misses by the stage's own extraction
+of the routed final revision is listed and left to sign-off.
 
 Sign-off proves the change metal-only with its frozen check against the
 routed final revision: ``base_layers``, pins, pin order and outline, and the

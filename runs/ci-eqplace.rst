@@ -20,7 +20,7 @@ only if the checker finds the designs unequal at ``verdict_data[5]``. CI
 expects 33 steps.
 
 The base was synthesized and placed at 4 threads from the sources of
-ae6042b, which a360201 leaves unchanged: synthesis ran a copy of its script
+ae6042b, which fc04f93 leaves unchanged: synthesis ran a copy of its script
 with the thread count set to 4 in place of 8, then ``make place place-def
 place-netlist FLOW_CORES=4`` placed 70,449 components with 11,868 scan flops
 in 16 chains. Every proof ran at 4 threads

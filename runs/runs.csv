@@ -118,4 +118,4 @@ ci-16,82bac0d,CI dry run,,,,,,,,fresh clone as root with an empty HOME: all 31 s
 signoff-22,9397f1f,record sign-off revision 3 of release 1.5,26.2,0,6.3,,0,11303,44.72,clean make signoff-revision-3 --record from a fresh clone beside the locked files: SIGNOFF OPEN with 28 passed and frozen open on its pending item layer/M1 (70 V1 vias on cell pins counted as M1 changes) and 20 figures written; frozen: 0 cells added removed moved or resized and 77 nets rerouted for 77 touched; other held layers unchanged; hold FF TT SS 6.3 9.8 14.2 ps; shift setup 248.0 ps; IR 1.49 and 1.67%; own checks pass (SLVT 12.2% of 84128 utilization 44.72% 16 of 16 chains reset outline 1328 lines spare report mask list M2 to M4 and V1 to V3); 1 h 11 min; largest process 12.3 GB; a first record attempt at 5b084a8 failed parasitics on 4 nets and was stopped
 ci-17,a28c13a,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside the release run signoff-23: .ci/run passed 31 of 31 steps (metal wire case added) in 15 min 53 s
 signoff-23,a28c13a,release sign-off revision 3 of release 1.5,26.2,0,6.3,,0,11303,44.72,clean make signoff-revision-3 --release from a fresh clone beside the whole lock under /usr/bin/time -v beside ci-17: SIGNOFF FAIL with 29 passed (lock 2 of 2 and record 22 of 22 included) and frozen failed on its pending item layer/M1 alone (70 V1 vias on cell pins counted as M1 changes; mask unchanged); routed DEF identical to signoff-22's; own checks pass (SLVT 12.2% utilization 44.72% 16 of 16 chains reset outline 1328 lines spare report mask list M2 to M4 and V1 to V3 only); 1 h 28 min; largest process 12.3 GB; release 1.5 is a28c13a
-ci-eqplace,a360201,placed netlist equivalence in CI,,,,,,,,base 3_place.v after the scan swap and stitch proved equal to the RTL with scan_en and scan_mode 0 in 42 s at 4 threads (budget 2400 s; 113 to 145 s at budgets of 1500 s and less); verdict bit 5 on bit 4's data input found unequal at verdict_data[5] in 29 s; CI expects 33 steps; no whole CI run made
+ci-eqplace,fc04f93,placed netlist equivalence in CI,,,,,,,,base 3_place.v after the scan swap and stitch proved equal to the RTL with scan_en and scan_mode 0 in 42 s at 4 threads (budget 2400 s; 113 to 145 s at budgets of 1500 s and less); verdict bit 5 on bit 4's data input found unequal at verdict_data[5] in 29 s; CI expects 33 steps; no whole CI run made
