@@ -119,3 +119,6 @@ signoff-22,9397f1f,record sign-off revision 3 of release 1.5,26.2,0,6.3,,0,11303
 ci-17,a28c13a,CI dry run,,,,,,,,fresh clone as root with an empty HOME beside the release run signoff-23: .ci/run passed 31 of 31 steps (metal wire case added) in 15 min 53 s
 signoff-23,a28c13a,release sign-off revision 3 of release 1.5,26.2,0,6.3,,0,11303,44.72,clean make signoff-revision-3 --release from a fresh clone beside the whole lock under /usr/bin/time -v beside ci-17: SIGNOFF FAIL with 29 passed (lock 2 of 2 and record 22 of 22 included) and frozen failed on its pending item layer/M1 alone (70 V1 vias on cell pins counted as M1 changes; mask unchanged); routed DEF identical to signoff-22's; own checks pass (SLVT 12.2% utilization 44.72% 16 of 16 chains reset outline 1328 lines spare report mask list M2 to M4 and V1 to V3 only); 1 h 28 min; largest process 12.3 GB; release 1.5 is a28c13a
 ci-eqplace,fc04f93,placed netlist equivalence in CI,,,,,,,,base 3_place.v after the scan swap and stitch proved equal to the RTL with scan_en and scan_mode 0 in 42 s at 4 threads (budget 2400 s; 113 to 145 s at budgets of 1500 s and less); verdict bit 5 on bit 4's data input found unequal at verdict_data[5] in 29 s; CI expects 33 steps; no whole CI run made
+signoff-24,ae6042b,record sign-off final revision of release 1.6,20.5,0,1.1,5,0,11040,44.70,"fresh clone beside the locked files: make signoff-metal --record built the base floorplan, the final revision and revision 3's change, which failed its rule check (metal-03), so signoff run signoff/tdf-final.toml --record and make final-spare-checks ran on the final revision alone: SIGNOFF PASS 29 and 16 figures written; hold FF TT SS 1.1 8.7 15.1 ps; shift setup 279.8 ps; IR 1.37 and 1.52%; 149.5 mW; wire 1.289 m; own checks pass (SLVT 13.7% of 81646 utilization 44.70% 16 of 16 chains reset outline 1328 lines spare report); 1 h 28 min; largest process 10.5 GB; overflow is the first global route's 5 gcell edges"
+signoff-25,95b5dc4,record sign-off 1.3 GHz grade of release 1.6,9.4,0,2.3,45,0,10500,44.42,"clean make signoff-fast --record from a fresh clone beside the locked files: SIGNOFF PASS 29 and 17 figures written; hold FF TT SS 2.3 10.8 14.0 ps; shift setup 291.9 ps; IR 1.40 and 1.45%; 158.5 mW; wire 1.330 m; own checks pass (SLVT 22.3% of 74291 utilization 44.42% 16 of 16 chains reset channel check outline 1328 lines); 1 h 49 min with the layout; largest process 12.1 GB; overflow is the first global route's 45 gcell edges"
+signoff-26,c82775a,record sign-off revision 3 of release 1.6 (stopped),,,,,,,,"clean make signoff-revision-3 --record from a fresh clone: the metal stage passed (metal-03, third run); electrical failed with 9 input pins of the second flag gate's loads at 0.352 ns against 0.32 at SS in func and shift, frozen open on its pending M1 item (80 changes), 19 other checks passed; stopped before its end, and the stage was mended in e27fbef"

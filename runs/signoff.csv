@@ -47,20 +47,20 @@ tdf-fast,bench_latency_three_layer_cycles,20
 tdf-fast,bench_mpps,600
 tdf-fast,bench_mpps_mixed,599.9
 tdf-fast,bench_mpps_random,565
-tdf-fast,cell_area_um2,10237.1
+tdf-fast,cell_area_um2,10500.1
 tdf-fast,core_area_um2,66105.7
 tdf-fast,die_area_um2,68552.6
 tdf-fast,excepted_endpoints,1198
 tdf-fast,exceptions,12
-tdf-fast,hold_slack_ns,0.004957
+tdf-fast,hold_slack_ns,0.002299
 tdf-fast,max_delays_ns,0.769
 tdf-fast,mpps_random_at_1300,612.083
 tdf-fast,period_ns,0.769
-tdf-fast,power_mw,156.765
-tdf-fast,setup_slack_ns,0.024548
-tdf-fast,synth_cells,50907
-tdf-fast,timed_endpoints,52697
-tdf-fast,wire_length_um,1.31818e+06
+tdf-fast,power_mw,158.523
+tdf-fast,setup_slack_ns,0.009438
+tdf-fast,synth_cells,50701
+tdf-fast,timed_endpoints,52709
+tdf-fast,wire_length_um,1.33013e+06
 tdf-final,bench_cycles,22267
 tdf-final,bench_latency_in_flight_cycles,15
 tdf-final,bench_latency_plain_cycles,10
@@ -68,19 +68,19 @@ tdf-final,bench_latency_three_layer_cycles,20
 tdf-final,bench_mpps,600
 tdf-final,bench_mpps_mixed,599.9
 tdf-final,bench_mpps_random,565
-tdf-final,cell_area_um2,11303.1
+tdf-final,cell_area_um2,11040.3
 tdf-final,core_area_um2,66105.7
 tdf-final,die_area_um2,68552.6
 tdf-final,excepted_endpoints,1198
 tdf-final,exceptions,12
-tdf-final,hold_slack_ns,0.006271
+tdf-final,hold_slack_ns,0.001092
 tdf-final,max_delays_ns,0.833
 tdf-final,period_ns,0.833
-tdf-final,power_mw,151.352
-tdf-final,setup_slack_ns,0.026202
-tdf-final,synth_cells,50753
-tdf-final,timed_endpoints,52709
-tdf-final,wire_length_um,1.29682e+06
+tdf-final,power_mw,149.503
+tdf-final,setup_slack_ns,0.0205
+tdf-final,synth_cells,50667
+tdf-final,timed_endpoints,52697
+tdf-final,wire_length_um,1.28943e+06
 tdf-metal,bench_cycles,22267
 tdf-metal,bench_latency_in_flight_cycles,15
 tdf-metal,bench_latency_plain_cycles,10
