@@ -2,8 +2,10 @@ Open items and limitations
 ==========================
 
 Every level of Kava-TDF up to release 1.4 ended in SIGNOFF PASS in a release
-run. Revision 3 of release 1.5 ends in SIGNOFF OPEN, with one item of the
-frozen check pending because of the way that check counts vias (below). The
+run. Release 1.6 mends two faults of the configuration path, so every level
+was laid out again and signed off in record runs; revision 3 ends in SIGNOFF
+OPEN, with one item of the frozen check pending because of the way that check
+counts vias (below). The
 items below stay open, each with its pending row in ``signoff/pending`` or
 the run record under ``runs/`` that holds its figures. Rows that start with
 ``flow:`` are the project's own and name no check of the sign-off command, so
@@ -110,11 +112,12 @@ Frozen check's count of M1 on revision 3
 ----------------------------------------
 
 :Pending row: ``tdf-metal:frozen:layer/M1``
-:Run records: ``metal-02``, ``signoff-22``
+:Run records: ``metal-02``, ``signoff-22``, ``metal-03``
 
 Revision 3 holds M1, and its frozen check names M1 among the held layers. The
-change adds 101 V1 vias on cell pins and takes 69 away, and the check counts
-each as a change of M1 (70 changes in ``signoff-22``), because a V1 via
+change adds V1 vias on cell pins and takes others away, and the check counts
+each as a change of M1 (70 changes in ``signoff-22``, 80 in the first record
+attempt of release 1.6 with version 1.6d of the command), because a V1 via
 carries an M1 landing. Every such landing lies inside the M1 of its pin, so
 the M1 mask does not change: the mask list finds M1 identical in the two GDS
 files, and the metal stage checks that each new via lands inside a pin of its
@@ -139,11 +142,11 @@ neighbour nets; both are replaced.
 Wiring left by the metal stage
 ------------------------------
 
-:Run record: ``metal-02``
+:Run records: ``metal-02``, ``metal-03``
 
-Nine wiring faults of the router's wiring check remain in revision 3, all
-dead ends: four on M2 and five on M4, where a new wire runs past the landing
-that it joins. Sign-off's routing, parasitics, LVS and DRC checks pass with
+Eight wiring faults of the router's wiring check remain in revision 3 of
+release 1.6 (nine in release 1.5), all dead ends where a new wire runs past
+the landing that it joins. Sign-off's routing, parasitics, LVS and DRC checks pass with
 them. The stage also has weaknesses that this change did not meet and that no
 case covers (design review cases 72 to 75): its track figures count signal
 wires only, a patch set off beside a kept wire goes by its reference point, a
@@ -238,3 +241,57 @@ does not see whether the timing views were written from constraints without
 the ports' driving cells, which the views stage removes from a copy of the
 routed stage's constraints, and it does not compare the views' timing with a
 flat timing of the routed block.
+
+Control memory accesses under load
+----------------------------------
+
+:Run record: ``bench-05``
+:Design review: case 76
+
+Every pass of the final revision reads the lane control memory in S4, so
+under saturating traffic an access to it waits for the configuration hold:
+its reads take 10.6 ``fabric_clk`` cycles on average and at most 13, against
+7.7 for the other memories, and each costs about 2 to 3 slices. The interface
+and the integration notes state it. After control memory reads, value and
+term reads read 592 to 598 Mpps in the bench's windows while the loop refills,
+with value reads 0.3 to 0.6 ``fabric_clk`` cycles longer than term reads; that
+window is reported by the bench, not checked.
+
+Test of the slave's late acknowledge
+------------------------------------
+
+:Run record: ``bench-05``
+:Design review: case 77
+
+The ``core_reset`` runs fail on the RTL of release 1.5, but they find the
+slave's fault only together with the old lane grant: with the old slave and
+the new grant, four runs found nothing, because after a core reset the core is
+granted its memory within about a cycle and its late acknowledge comes before
+the next read starts. A refused COMMIT answered by another transfer's
+acknowledge was not seen failing on its own.
+
+Proof of the placed netlist in CI
+---------------------------------
+
+:Run record: ``ci-eqplace``
+
+CI proves the base's placed netlist equal to the RTL with ``scan_en`` and
+``scan_mode`` held at 0, so the shift path is left to the scan shift
+simulation. The routed netlists of every level are proved by sign-off alone.
+The proof's time depends on the budget that it is given: 35 to 47 s at 1,800
+s or more, and 113 to 145 s below.
+
+Hand-off constraints
+--------------------
+
+:Run record: ``handoff-02``
+:Design review: case 80
+
+The hand-off port budgets name the reference pin that the helper of sign-off
+picked in one session with the slow and fast corners loaded, while sign-off
+picks one at each corner; timed with sign-off's views, the hand-off pin lies
+within 0.9 ps of the mean arrival at every corner. The constraints were loaded
+in OpenSTA alone, at the slow corner, with ``tdf`` as the top, and not in a
+chip session with the block as an instance. A chip team that times ``shift``
+with the stock ASAP7 Liberty sees the registers behind clock gates unclocked,
+since that Liberty gives a clock gate held enabled no rising edge.
