@@ -122,3 +122,8 @@ ci-eqplace,fc04f93,placed netlist equivalence in CI,,,,,,,,base 3_place.v after 
 signoff-24,ae6042b,record sign-off final revision of release 1.6,20.5,0,1.1,5,0,11040,44.70,"fresh clone beside the locked files: make signoff-metal --record built the base floorplan, the final revision and revision 3's change, which failed its rule check (metal-03), so signoff run signoff/tdf-final.toml --record and make final-spare-checks ran on the final revision alone: SIGNOFF PASS 29 and 16 figures written; hold FF TT SS 1.1 8.7 15.1 ps; shift setup 279.8 ps; IR 1.37 and 1.52%; 149.5 mW; wire 1.289 m; own checks pass (SLVT 13.7% of 81646 utilization 44.70% 16 of 16 chains reset outline 1328 lines spare report); 1 h 28 min; largest process 10.5 GB; overflow is the first global route's 5 gcell edges"
 signoff-25,95b5dc4,record sign-off 1.3 GHz grade of release 1.6,9.4,0,2.3,45,0,10500,44.42,"clean make signoff-fast --record from a fresh clone beside the locked files: SIGNOFF PASS 29 and 17 figures written; hold FF TT SS 2.3 10.8 14.0 ps; shift setup 291.9 ps; IR 1.40 and 1.45%; 158.5 mW; wire 1.330 m; own checks pass (SLVT 22.3% of 74291 utilization 44.42% 16 of 16 chains reset channel check outline 1328 lines); 1 h 49 min with the layout; largest process 12.1 GB; overflow is the first global route's 45 gcell edges"
 signoff-26,c82775a,record sign-off revision 3 of release 1.6 (stopped),,,,,,,,"clean make signoff-revision-3 --record from a fresh clone: the metal stage passed (metal-03, third run); electrical failed with 9 input pins of the second flag gate's loads at 0.352 ns against 0.32 at SS in func and shift, frozen open on its pending M1 item (80 changes), 19 other checks passed; stopped before its end, and the stage was mended in e27fbef"
+signoff-27,c82775a,record sign-off compact derivative of release 1.6,24.4,0,5.2,10,0,10311,56.12,"clean make signoff-compact --record from a fresh clone beside the locked files: SIGNOFF PASS 28 and figures written; hold FF TT SS 5.2 13.4 18.9 ps; shift setup 216.8 ps; IR 2.16 and 2.09%; 148.2 mW against the final revision's 149.5; cell area 10311 and wire 1.248 m against the final revision's 11040 and 1.289 m; own checks pass (SLVT 17.1% of 71651 utilization 56.12% 16 of 16 chains reset post-route repair 2 cells pin order and layers 1293 pins spare report); 1 h 49 min with the layout; largest process 8.0 GB; overflow is the first global route's 10 gcell edges"
+signoff-28,3fb0069,record sign-off base revision of release 1.6,47.8,0,3.9,18,0,10830,44.07,"fresh clone beside the locked files: make synth route-def route-netlist then signoff run signoff/tdf.toml --record then make routed-checks and make revision-compare: SIGNOFF PASS 28 and figures written; hold FF TT SS 3.9 12.8 18.4 ps; shift setup 356.0 ps; IR 1.45 and 1.40%; 148.2 mW; wire 1.223 m; own checks pass (SLVT 11.8% of 79512 utilization 44.07% 16 of 16 chains reset); base and final revision outlines match (1328 lines); overflow is the first global route's 18 gcell edges"
+signoff-29,d0d74e6,record sign-off revision 3 of release 1.6 (killed),,,,,,,,"clean make signoff-revision-3 --record from a fresh clone: the metal stage passed as in metal-03's fourth run (32 spares 79 nets 232 wires and vias cut 1367 added 8 dead ends moved pins 18.3 and 38.9 ps); frozen open on its pending M1 item alone (79 changes); the run was killed by the kernel's out-of-memory killer (11.7 GB process) 36 min in when three sign-off runs met at a machine peak of 46.2 GB; make metal-views then wrote revision 3's views and the views check passed 18 of 18"
+ci-18,d66744c,CI dry run,,,,,,,,"fresh clone as root with an empty HOME beside the base and revision 3 sign-off runs: .ci/run passed 33 of 33 steps (placed-netlist proof and its case included) in 19 min 25 s"
+signoff-30,d0d74e6,record sign-off revision 3 of release 1.6 (not finished),,,,,,,,"signoff run signoff/tdf-metal.toml --record on signoff-29's build alone at 12 threads; it was still running when the session stopped, so revision 3 of release 1.6 has no sign-off verdict"

@@ -6,19 +6,19 @@ tdf,bench_latency_three_layer_cycles,20
 tdf,bench_mpps,600
 tdf,bench_mpps_mixed,599.9
 tdf,bench_mpps_random,565
-tdf,cell_area_um2,10669.7
+tdf,cell_area_um2,10830.5
 tdf,core_area_um2,66105.7
 tdf,die_area_um2,68552.6
 tdf,excepted_endpoints,1198
 tdf,exceptions,12
-tdf,hold_slack_ns,0.008418
+tdf,hold_slack_ns,0.003905
 tdf,max_delays_ns,0.833
 tdf,period_ns,0.833
-tdf,power_mw,147.189
-tdf,setup_slack_ns,0.043228
-tdf,synth_cells,48542
-tdf,timed_endpoints,52303
-tdf,wire_length_um,1.23805e+06
+tdf,power_mw,148.233
+tdf,setup_slack_ns,0.047753
+tdf,synth_cells,48635
+tdf,timed_endpoints,52315
+tdf,wire_length_um,1.22337e+06
 tdf-compact,bench_cycles,22267
 tdf-compact,bench_latency_in_flight_cycles,15
 tdf-compact,bench_latency_plain_cycles,10
@@ -26,20 +26,20 @@ tdf-compact,bench_latency_three_layer_cycles,20
 tdf-compact,bench_mpps,600
 tdf-compact,bench_mpps_mixed,599.9
 tdf-compact,bench_mpps_random,565
-tdf-compact,cell_area_um2,10398.8
+tdf-compact,cell_area_um2,10311.3
 tdf-compact,core_area_um2,52594.1
 tdf-compact,die_area_um2,54705.5
 tdf-compact,die_aspect,1.5775
 tdf-compact,excepted_endpoints,1198
 tdf-compact,exceptions,12
-tdf-compact,hold_slack_ns,0.003349
+tdf-compact,hold_slack_ns,0.0052
 tdf-compact,max_delays_ns,0.833
 tdf-compact,period_ns,0.833
-tdf-compact,power_mw,148.173
-tdf-compact,setup_slack_ns,0.029231
-tdf-compact,synth_cells,50878
+tdf-compact,power_mw,148.237
+tdf-compact,setup_slack_ns,0.024353
+tdf-compact,synth_cells,50967
 tdf-compact,timed_endpoints,52697
-tdf-compact,wire_length_um,1.23748e+06
+tdf-compact,wire_length_um,1.24826e+06
 tdf-fast,bench_cycles,22381
 tdf-fast,bench_latency_in_flight_cycles,15
 tdf-fast,bench_latency_plain_cycles,10
