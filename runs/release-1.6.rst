@@ -1,0 +1,123 @@
+Release 1.6: record runs after the configuration-path mends
+============================================================
+
+Release 1.6 mends two RTL faults of the configuration path. The AHB-Lite
+slave now raises the flush handshake when it withdraws a request from a core
+that it sees stopping (base RTL, 8d63028), and the final revision grants its
+value memories when S5 holds no last pass and its control memory when S4 is
+empty (``eco/rtl.patch``, ae6042b). Every level was laid out again from fresh
+clones beside the locked files, and each run below built its level from the
+RTL. Each clone had an empty build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Commit built
+     - Command
+     - Verdict
+     - Time, largest process
+   * - ``tdf-final``
+     - ``signoff-24``
+     - ae6042b
+     - ``make signoff-metal SIGNOFF_ARGS=--record``, which stopped at revision
+       3's stage (``metal-03``); then ``signoff run signoff/tdf-final.toml
+       --record`` and ``make final-spare-checks`` on its build
+     - SIGNOFF PASS, 29 checks
+     - 1 h 28 min, 10.5 GB
+   * - ``tdf-fast``
+     - ``signoff-25``
+     - 95b5dc4
+     - ``make signoff-fast SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 29 checks
+     - 1 h 49 min with the layout, 12.1 GB
+   * - ``tdf-metal``
+     - ``signoff-26``
+     - c82775a
+     - ``make signoff-revision-3 SIGNOFF_ARGS=--record``
+     - stopped after electrical failed (nine flag gate loads at 0.352 ns of
+       input slew against 0.32); the stage was mended in e27fbef
+     - 
+   * - ``tdf-compact``
+     - ``signoff-27``
+     - c82775a
+     - ``make signoff-compact SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 checks
+     - 1 h 49 min with the layout, 8.0 GB
+   * - ``tdf``
+     - ``signoff-28``
+     - 3fb0069
+     - ``make synth route-def route-netlist``, ``signoff run signoff/tdf.toml
+       --record``, ``make routed-checks revision-compare``
+     - SIGNOFF PASS, 28 checks
+     - about 1 h 40 min with the layout
+   * - ``tdf-metal``
+     - ``signoff-29``
+     - d0d74e6
+     - ``make signoff-revision-3 SIGNOFF_ARGS=--record``
+     - killed by the kernel's out-of-memory killer 36 minutes in (11.7 GB
+       process), when three sign-off runs met at a machine peak of 46.2 GB;
+       frozen had ended open on its pending M1 item alone (79 changes)
+     - 
+   * - ``tdf-metal``
+     - ``signoff-30``
+     - d0d74e6
+     - ``signoff run signoff/tdf-metal.toml --record`` on the build of
+       ``signoff-29``, alone
+     - not finished when work stopped
+     - 
+
+Every own check passed on the four signed-off levels: SLVT (11.8%, 13.7%,
+22.3% and 17.1%), start utilization (44.07%, 44.70%, 44.42%, 56.12%), 16 of
+16 scan chains, the four-state reset, the outline and pin comparisons (1,328
+lines equal for the final revision and the grade against the base floorplan,
+and for the base against the final revision; 1,293 pins in order and layer
+for the compact derivative), the spare reports, the grade's channel check and
+the compact derivative's repair count (2 cells). On the build of
+``signoff-29``, ``make metal-views`` wrote revision 3's views and the views
+check passed 18 of 18.
+
+Figures that moved against the previous releases' records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final with spares
+     - Grade
+     - Compact
+   * - setup, ``func`` SS
+     - +43.2 to +47.8 ps
+     - +26.2 to +20.5 ps
+     - +24.5 to +9.4 ps
+     - +29.2 to +24.4 ps
+   * - hold, FF
+     - +8.4 to +3.9 ps
+     - +6.3 to +1.1 ps
+     - +5.0 to +2.3 ps
+     - +3.3 to +5.2 ps
+   * - power, TT
+     - 147.2 to 148.2 mW
+     - 151.4 to 149.5 mW
+     - 156.8 to 158.5 mW
+     - 148.2 to 148.2 mW
+   * - wire length
+     - 1.238 to 1.223 m
+     - 1.297 to 1.289 m
+     - 1.318 to 1.330 m
+     - 1.237 to 1.248 m
+
+Every level still meets setup and hold, but the fast-corner hold margins of
+the final revision (+1.1 ps) and the grade (+2.3 ps) are thinner than before.
+The metal stage's own extraction reads the final revision's worst hold end
+(``hdr_desc[25]`` to ``u_input.input_slice[1049]``) at -2.6 ps, where
+sign-off reads +1.1 ps.
+
+The record runs of the base, the final revision, the grade and the compact
+derivative ran the testbench of their commits, before the checks of
+``bench-05`` were added at d0d74e6. Those checks ran on every level's RTL in
+the CI dry run ``ci-18`` (33 of 33 steps). No release run of 1.6 was made, so
+release 1.6 is not signed off as a release, and revision 3 is not signed off
+on the new final revision.
