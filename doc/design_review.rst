@@ -671,7 +671,7 @@ test fails on the RTL of release 1.5.
      - The wait is stated in the interface's Resets section.
      - ``core_reset`` runs
    * - 80
-     - The hand-off constraints source the sign-off command's helper from its
+     - The hand-off constraints source the sign-off command's port budget procedure from its
        installed path, so they do not load on a chip team's machine, and
        where they do load the port budgets are measured from the chip's own
        registers.

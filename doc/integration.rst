@@ -45,13 +45,13 @@ outside the folder or leaves a warning (run record ``handoff-02``).
      - the SDC of each mode, the port budgets they share and the level's
        layout constraints; each folder holds its own level's files only
 
-The project's port budgets take their clock and reference pin from a helper
+The project's port budgets take their clock and reference pin from a procedure
 of the sign-off installation, which picks the register nearest the mean
 clock arrival among the registers of the session that loads it. The hand-off
-SDC needs neither the helper nor the project. ``make views`` reads ``func``
+SDC needs neither that procedure nor the project. ``make views`` reads ``func``
 (``tdf_fast_func.sdc`` for the grade) on the routed layout as sign-off reads
 it, with the slow and fast corners loaded, and writes the shared port budgets
-with the clock and reference pin that the helper gave there as literal words
+with the clock and reference pin that the procedure gave there as literal words
 (``-clock core_clk -reference_pin [get_pins {...}]``). The other files are
 the project's own. The reference pins are named from the block's top, so a
 chip session reads them with the block's instance as its current instance.

@@ -287,7 +287,7 @@ Hand-off constraints
 :Run record: ``handoff-02``
 :Design review: case 80
 
-The hand-off port budgets name the reference pin that the helper of sign-off
+The hand-off port budgets name the reference pin that sign-off's port budget procedure
 picked in one session with the slow and fast corners loaded, while sign-off
 picks one at each corner; timed with sign-off's views, the hand-off pin lies
 within 0.9 ps of the mean arrival at every corner. The constraints were loaded

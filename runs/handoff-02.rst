@@ -6,7 +6,7 @@ Cause
 
 The hand-off targets copied the project's constraints unchanged. Line 13 of
 ``tdf_interfaces.sdc`` and line 15 of ``tdf_fast_interfaces.sdc`` source the
-port budget helper from the sign-off installation (``source
+port budget procedure from the sign-off installation (``source
 /opt/signoff/sdc.tcl``) and take each budget's clock and reference pin from
 ``at_mean_arrival``. A chip team's timer without that installation stops at
 the line, and no mode loads. With it, the answer depends on the session.
@@ -47,7 +47,7 @@ Shift mode shares the main mode's references. In sign-off's own sessions of
 this layout, ``shift`` took the same reference pins as ``func`` at each
 corner. Read with the flow's Liberty of the cells, ``tdf_shift.sdc`` puts no
 rising clock edge at the 11,566 registers behind clock gates (scan enable
-high), and the helper picks among the other 84, so a reference resolved in
+high), and the procedure picks among the other 84, so a reference resolved in
 shift from that Liberty would be one that sign-off does not use.
 
 Runs
