@@ -127,3 +127,4 @@ signoff-28,3fb0069,record sign-off base revision of release 1.6,47.8,0,3.9,18,0,
 signoff-29,d0d74e6,record sign-off revision 3 of release 1.6 (killed),,,,,,,,"clean make signoff-revision-3 --record from a fresh clone: the metal stage passed as in metal-03's fourth run (32 spares 79 nets 232 wires and vias cut 1367 added 8 dead ends moved pins 18.3 and 38.9 ps); frozen open on its pending M1 item alone (79 changes); the run was killed by the kernel's out-of-memory killer (11.7 GB process) 36 min in when three sign-off runs met at a machine peak of 46.2 GB; make metal-views then wrote revision 3's views and the views check passed 18 of 18"
 ci-18,d66744c,CI dry run,,,,,,,,"fresh clone as root with an empty HOME beside the base and revision 3 sign-off runs: .ci/run passed 33 of 33 steps (placed-netlist proof and its case included) in 19 min 25 s"
 signoff-30,d0d74e6,record sign-off revision 3 of release 1.6 (not finished),,,,,,,,"signoff run signoff/tdf-metal.toml --record on signoff-29's build alone at 12 threads; it was still running when the session stopped, so revision 3 of release 1.6 has no sign-off verdict"
+signoff-31,d5b3493,record sign-off revision 3 of release 1.6,20.5,0,1.1,,0,11040,44.70,"clean make signoff-revision-3 --record from a fresh clone beside the locked files, alone on the machine at 6 sign-off threads: the metal stage passed as in metal-03 (32 spares 79 nets 232 wires and vias cut 8 dead ends check_drc 0); SIGNOFF OPEN with 28 passed and frozen open on its pending M1 item alone (79 V1 vias on cell pins counted as M1 changes; 0 cells added removed moved or resized and 79 nets rerouted); 20 figures written; hold FF TT SS 1.1 7.9 15.2 ps; setup TT FF 162.0 216.6 ps; shift setup 279.7 ps; IR 1.37 and 1.52%; 149.5 mW; wire 1.292 m; coverage 100% and 99.01%; mutants 100%; own checks pass (SLVT 13.7% of 81646 utilization 44.70% 16 of 16 chains reset outline 1328 lines spare report mask list M2 to M4 and V1 to V3 only); 44 min with the layouts; machine peak 22.5 GB"

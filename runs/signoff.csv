@@ -88,16 +88,16 @@ tdf-metal,bench_latency_three_layer_cycles,20
 tdf-metal,bench_mpps,600
 tdf-metal,bench_mpps_mixed,599.9
 tdf-metal,bench_mpps_random,565
-tdf-metal,cell_area_um2,11303.1
+tdf-metal,cell_area_um2,11040.3
 tdf-metal,core_area_um2,66105.7
 tdf-metal,die_area_um2,68552.6
 tdf-metal,excepted_endpoints,1198
 tdf-metal,exceptions,12
-tdf-metal,hold_slack_ns,0.006301
+tdf-metal,hold_slack_ns,0.001092
 tdf-metal,max_delays_ns,0.833
 tdf-metal,period_ns,0.833
-tdf-metal,power_mw,151.365
-tdf-metal,setup_slack_ns,0.026202
-tdf-metal,synth_cells,50878
-tdf-metal,timed_endpoints,52709
-tdf-metal,wire_length_um,1.29896e+06
+tdf-metal,power_mw,149.515
+tdf-metal,setup_slack_ns,0.0205
+tdf-metal,synth_cells,50967
+tdf-metal,timed_endpoints,52697
+tdf-metal,wire_length_um,1.29231e+06
