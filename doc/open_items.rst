@@ -112,12 +112,12 @@ Frozen check's count of M1 on revision 3
 ----------------------------------------
 
 :Pending row: ``tdf-metal:frozen:layer/M1``
-:Run records: ``metal-02``, ``signoff-22``, ``metal-03``
+:Run records: ``metal-02``, ``signoff-22``, ``metal-03``, ``signoff-31``
 
 Revision 3 holds M1, and its frozen check names M1 among the held layers. The
 change adds V1 vias on cell pins and takes others away, and the check counts
-each as a change of M1 (70 changes in ``signoff-22``, 80 in the first record
-attempt of release 1.6 with version 1.6d of the command), because a V1 via
+each as a change of M1 (70 changes in ``signoff-22``, 79 in ``signoff-31`` of
+release 1.6 with version 1.6d of the command), because a V1 via
 carries an M1 landing. Every such landing lies inside the M1 of its pin, so
 the M1 mask does not change: the mask list finds M1 identical in the two GDS
 files, and the metal stage checks that each new via lands inside a pin of its
