@@ -1,11 +1,11 @@
 Open items and limitations
 ==========================
 
-Every level of Kava-TDF up to release 1.4 ended in SIGNOFF PASS in a release
-run. Release 1.6 mends two faults of the configuration path, so every level
-was laid out again and signed off in record runs; revision 3 ends in SIGNOFF
-OPEN, with one item of the frozen check pending because of the way that check
-counts vias (below). The
+In the release runs of release 1.6 the base, the final revision, the 1.3 GHz
+grade and the compact derivative end in SIGNOFF PASS. Revision 3 ends in
+SIGNOFF OPEN in its record run and in SIGNOFF FAIL in its release run, on one
+item of the frozen check alone, which is pending because of the way that
+check counts vias (below). The
 items below stay open, each with its pending row in ``signoff/pending`` or
 the run record under ``runs/`` that holds its figures. Rows that start with
 ``flow:`` are the project's own and name no check of the sign-off command, so
@@ -123,7 +123,8 @@ the M1 mask does not change: the mask list finds M1 identical in the two GDS
 files, and the metal stage checks that each new via lands inside a pin of its
 net. No change that joins cell pins can change V1 and pass this count, so the
 item is pending with a reason that starts with 'tool:', the mask list and the
-stage's check stand in, and revision 3 ends in SIGNOFF OPEN rather than PASS.
+stage's check stand in, and revision 3 ends in SIGNOFF OPEN rather than PASS
+(SIGNOFF FAIL in a release run, which leaves nothing open).
 
 Masks re-ordered by revision 3
 ------------------------------

@@ -1,5 +1,5 @@
-Release 1.6: record runs after the configuration-path mends
-============================================================
+Release 1.6: record and release runs after the configuration-path mends
+=======================================================================
 
 Release 1.6 mends two RTL faults of the configuration path. The AHB-Lite
 slave now raises the flush handshake when it withdraws a request from a core
@@ -131,3 +131,64 @@ sign-off reads +1.1 ps.
 The record runs of the base, the final revision, the grade and the compact
 derivative ran the testbench of their commits, before the checks of
 ``bench-05`` were added at d0d74e6; revision 3's record run ran them.
+
+Release runs
+------------
+
+Release 1.6 is commit e93e824, which holds revision 3's record of
+``signoff-31``. Each level below was built and signed off with ``--release``
+from a fresh clone of that commit beside the whole lock, with an empty build
+folder of its own, at five sign-off threads, under ``/usr/bin/time -v``. Up
+to three runs shared the machine, whose memory was then eked out by a swap
+file (machine peak 44.3 GB of memory and 4.1 GB of swap). Every run's bench
+held the checks of ``bench-05``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Command
+     - Verdict
+     - Time, largest process
+   * - ``tdf`` and ``tdf-final``
+     - ``signoff-32`` and ``signoff-33``
+     - ``make signoff SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS, 29 and 30 checks
+     - 54 min 28 s for both with the layouts, 13.8 GB
+   * - ``tdf-compact``
+     - ``signoff-34``
+     - ``make signoff-compact SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS, 29 checks
+     - 46 min 41 s with the layout, 8.2 GB
+   * - ``tdf-metal``
+     - ``signoff-35``
+     - ``make signoff-revision-3 SIGNOFF_ARGS=--release``
+     - SIGNOFF FAIL, 29 checks passed; frozen failed on its pending M1 item
+       alone (79 changes), which a release run cannot leave open
+     - 55 min 19 s with the layouts, 12.0 GB
+   * - ``tdf-fast``
+     - ``signoff-36``
+     - ``make signoff-fast SIGNOFF_ARGS=--release``
+     - SIGNOFF PASS, 30 checks
+     - 1 h 1 min 45 s with the layout, 10.4 GB
+
+Each run's lock and record checks passed (record 22 or 23 of 22 or 23), and
+each run's own checks passed as in the record runs above. The release runs'
+figures equal their record runs' to the last digit given in the README,
+except the compact derivative's branch coverage: 99.01% with the checks of
+``bench-05``, 99.02% in ``signoff-27`` without them. The pictures in
+``doc/images`` were drawn on these builds: the base's by ``make
+eco-route-image`` (with ``ECO_RESULTS`` set to the base's results) and
+``make doc-images`` on that of ``signoff-32``, the compact derivative's by
+``make compact-eco-route-image`` and ``make compact-doc-images`` on that of
+``signoff-34``, the spare and metal change pictures by ``make spare-images``
+on that of ``signoff-35``, and the grade's by ``make fast-doc-images`` on
+that of ``signoff-36``.
+
+Every figure that the record runs wrote to ``runs/signoff.csv`` (20 to 21 a
+level) equals the release run's to the digits recorded. Revision 3 is not
+signed off, since only SIGNOFF PASS counts: every check but the frozen
+check's M1 item passes in both its record and its release run, and that item
+stays pending with a reason that starts with 'tool:', with the mask list and
+the metal stage's landing check standing in.

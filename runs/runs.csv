@@ -128,3 +128,8 @@ signoff-29,d0d74e6,record sign-off revision 3 of release 1.6 (killed),,,,,,,,"cl
 ci-18,d66744c,CI dry run,,,,,,,,"fresh clone as root with an empty HOME beside the base and revision 3 sign-off runs: .ci/run passed 33 of 33 steps (placed-netlist proof and its case included) in 19 min 25 s"
 signoff-30,d0d74e6,record sign-off revision 3 of release 1.6 (not finished),,,,,,,,"signoff run signoff/tdf-metal.toml --record on signoff-29's build alone at 12 threads; it was still running when the session stopped, so revision 3 of release 1.6 has no sign-off verdict"
 signoff-31,d5b3493,record sign-off revision 3 of release 1.6,20.5,0,1.1,,0,11040,44.70,"clean make signoff-revision-3 --record from a fresh clone beside the locked files, alone on the machine at 6 sign-off threads: the metal stage passed as in metal-03 (32 spares 79 nets 232 wires and vias cut 8 dead ends check_drc 0); SIGNOFF OPEN with 28 passed and frozen open on its pending M1 item alone (79 V1 vias on cell pins counted as M1 changes; 0 cells added removed moved or resized and 79 nets rerouted); 20 figures written; hold FF TT SS 1.1 7.9 15.2 ps; setup TT FF 162.0 216.6 ps; shift setup 279.7 ps; IR 1.37 and 1.52%; 149.5 mW; wire 1.292 m; coverage 100% and 99.01%; mutants 100%; own checks pass (SLVT 13.7% of 81646 utilization 44.70% 16 of 16 chains reset outline 1328 lines spare report mask list M2 to M4 and V1 to V3 only); 44 min with the layouts; machine peak 22.5 GB"
+signoff-32,e93e824,release sign-off base revision of release 1.6,47.8,0,3.9,18,0,10830,44.07,"clean make signoff --release from a fresh clone beside the whole lock under /usr/bin/time -v, beside signoff-34 and then signoff-35: SIGNOFF PASS 29 with lock 3 of 3 and record 22 of 22; bench with the checks of bench-05; figures equal to signoff-28 (hold FF TT SS 3.9 12.8 18.4 ps; setup TT FF 165.4 213.6 ps; shift setup 356.0 ps; IR 1.45 and 1.40%; 148.2 mW; wire 1.223 m; branches 98.98%); own checks pass (SLVT 11.8% of 79512 utilization 44.07% 16 of 16 chains reset); base and final revision outlines match (1328 lines); make eco-route-image and make doc-images on its build drew the base pictures"
+signoff-33,e93e824,release sign-off final revision of release 1.6,20.5,0,1.1,5,0,11040,44.70,"the final revision's run of the same make signoff --release as signoff-32, 60 s after it: SIGNOFF PASS 30 with lock 2 of 2 and record 22 of 22; figures equal to signoff-24 (hold FF TT SS 1.1 8.7 15.1 ps; shift setup 279.8 ps; IR 1.37 and 1.52%; 149.5 mW; wire 1.289 m; branches 98.99%); own checks pass (SLVT 13.7% of 81646 utilization 44.70% 16 of 16 chains reset); 54 min 28 s for both levels with the layouts; largest process 13.8 GB"
+signoff-34,e93e824,release sign-off compact derivative of release 1.6,24.4,0,5.2,10,0,10311,56.12,"clean make signoff-compact --release from a fresh clone beside the whole lock under /usr/bin/time -v, beside signoff-32 and signoff-33: SIGNOFF PASS 29 with lock 3 of 3 and record 23 of 23; figures equal to signoff-27 but branch coverage 99.01% (99.02% there, before the checks of bench-05); own checks pass (SLVT 17.1% of 71651 utilization 56.12% 16 of 16 chains reset post-route repair 2 cells pin order and layers 1293 pins spare report); 46 min 41 s; largest process 8.2 GB; machine peak 44.3 GB with 4.1 GB of swap while three runs met; make compact-eco-route-image and make compact-doc-images on its build drew the compact pictures"
+signoff-35,e93e824,release sign-off revision 3 of release 1.6,20.5,0,1.1,,0,11040,44.70,"clean make signoff-revision-3 --release from a fresh clone beside the whole lock under /usr/bin/time -v, beside signoff-32 signoff-33 and signoff-36: SIGNOFF FAIL with 29 passed (lock 2 of 2 and record 22 of 22 included) and frozen failed on its pending M1 item alone (79 V1 vias on cell pins counted as M1 changes; 0 cells added removed moved or resized; 79 nets rerouted), which a release run cannot leave open; figures equal to signoff-31; own checks pass (SLVT 13.7% of 81646 utilization 44.70% 16 of 16 chains reset outline 1328 lines spare report mask list M2 to M4 and V1 to V3 only); metal stage 32 spares 79 nets 8 wiring faults check_drc 0; 55 min 19 s; largest process 12.0 GB; make spare-images on its build drew the spare and metal change pictures"
+signoff-36,e93e824,release sign-off 1.3 GHz grade of release 1.6,9.4,0,2.3,45,0,10500,44.42,"clean make signoff-fast --release from a fresh clone beside the whole lock under /usr/bin/time -v, beside signoff-33 and signoff-35: SIGNOFF PASS 30 with lock 3 of 3 and record 23 of 23; bench with the checks of bench-05; figures equal to signoff-25 (hold FF TT SS 2.3 10.8 14.0 ps; setup TT FF 111.8 166.4 ps; shift setup 291.9 ps; IR 1.40 and 1.45%; 158.5 mW; wire 1.330 m); own checks pass (SLVT 22.3% of 74291 16 of 16 chains reset channel check outline 1328 lines); 1 h 1 min 45 s with the layout; largest process 10.4 GB; make fast-doc-images on its build drew the grade's pictures"
