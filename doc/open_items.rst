@@ -204,20 +204,24 @@ Timing figures that cross the SRAM macros rest on their typical-only views
 with a 10% derate, and power and drop take the macros at the statement of
 work's estimates (3 mW and 2 mW each), so those figures are estimates.
 
-Compact derivative's hold margin
---------------------------------
+Hold margins at the fast corner
+-------------------------------
 
-:Run records: ``paths-05``, ``compact-plan``
+:Run records: ``release-1.6``, ``paths-05``, ``compact-plan``
 
-The compact derivative keeps +3.3 ps of hold at the fast corner at sign-off
-(``signoff-20``), on the S2 to S1 recirculation of the loop, where the flow's
-extracted timing read +8.1 ps after the post-route repair. Sign-off read the
-fast corner 4.8 ps below the flow, against the 3.1 ps that the grade's
+Every level meets hold, but the fast-corner margins of release 1.6 are thin:
++1.1 ps on the final revision and revision 3, +2.3 ps on the grade, +3.9 ps
+on the base and +5.2 ps on the compact derivative (release runs
+``signoff-32`` to ``signoff-36``). The metal stage's own extraction reads the
+final revision's worst hold end (``hdr_desc[25]`` to
+``u_input.input_slice[1049]``) at -2.6 ps where sign-off reads +1.1 ps, so
+its timing gate judges only the ends that a change moves or makes worse. On
+the compact derivative of release 1.4, sign-off read the fast corner 4.8 ps
+below the flow's extracted timing, against the 3.1 ps that the grade's
 correlation runs measured and on which the derivative's 8 ps repair margin
-rests. Hold is met, but with less margin than the final revision (+6.3 ps) or
-the grade (+5.0 ps). A larger post-route hold margin would need its own
-correlation run and a count against the 100 cells that the repair may add (50
-were used).
+rests (``paths-05``); that gap was not measured again on release 1.6. A
+larger post-route hold margin would need its own correlation run and a count
+against the cells that each level's repair may add.
 
 Compact derivative's placement against its plan
 -----------------------------------------------
