@@ -133,3 +133,4 @@ signoff-33,e93e824,release sign-off final revision of release 1.6,20.5,0,1.1,5,0
 signoff-34,e93e824,release sign-off compact derivative of release 1.6,24.4,0,5.2,10,0,10311,56.12,"clean make signoff-compact --release from a fresh clone beside the whole lock under /usr/bin/time -v, beside signoff-32 and signoff-33: SIGNOFF PASS 29 with lock 3 of 3 and record 23 of 23; figures equal to signoff-27 but branch coverage 99.01% (99.02% there, before the checks of bench-05); own checks pass (SLVT 17.1% of 71651 utilization 56.12% 16 of 16 chains reset post-route repair 2 cells pin order and layers 1293 pins spare report); 46 min 41 s; largest process 8.2 GB; machine peak 44.3 GB with 4.1 GB of swap while three runs met; make compact-eco-route-image and make compact-doc-images on its build drew the compact pictures"
 signoff-35,e93e824,release sign-off revision 3 of release 1.6,20.5,0,1.1,,0,11040,44.70,"clean make signoff-revision-3 --release from a fresh clone beside the whole lock under /usr/bin/time -v, beside signoff-32 signoff-33 and signoff-36: SIGNOFF FAIL with 29 passed (lock 2 of 2 and record 22 of 22 included) and frozen failed on its pending M1 item alone (79 V1 vias on cell pins counted as M1 changes; 0 cells added removed moved or resized; 79 nets rerouted), which a release run cannot leave open; figures equal to signoff-31; own checks pass (SLVT 13.7% of 81646 utilization 44.70% 16 of 16 chains reset outline 1328 lines spare report mask list M2 to M4 and V1 to V3 only); metal stage 32 spares 79 nets 8 wiring faults check_drc 0; 55 min 19 s; largest process 12.0 GB; make spare-images on its build drew the spare and metal change pictures"
 signoff-36,e93e824,release sign-off 1.3 GHz grade of release 1.6,9.4,0,2.3,45,0,10500,44.42,"clean make signoff-fast --release from a fresh clone beside the whole lock under /usr/bin/time -v, beside signoff-33 and signoff-35: SIGNOFF PASS 30 with lock 3 of 3 and record 23 of 23; bench with the checks of bench-05; figures equal to signoff-25 (hold FF TT SS 2.3 10.8 14.0 ps; setup TT FF 111.8 166.4 ps; shift setup 291.9 ps; IR 1.40 and 1.45%; 158.5 mW; wire 1.330 m); own checks pass (SLVT 22.3% of 74291 16 of 16 chains reset channel check outline 1328 lines); 1 h 1 min 45 s with the layout; largest process 10.4 GB; make fast-doc-images on its build drew the grade's pictures"
+ci-19,c5750ad,CI dry run,,,,,,,,"fresh clone of main after the release 1.6 records as root with an empty HOME, alone on the machine: .ci/run passed 33 of 33 steps in 7 min 50 s"
